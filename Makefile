@@ -3,6 +3,8 @@ PYTHON_EXE ?= python3
 export FLOW_HOME PYTHON_EXE
 
 NUM_CORES := 4
+# The chip's flow runs on eight threads; results repeat only at a fixed thread count.
+TOP_NUM_CORES := 8
 ORFS_PLATFORM := ihp-sg13g2
 
 # ORFS RUNS
@@ -18,7 +20,7 @@ DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/$(1)/config.mk \
 	WORK_HOME=build/flow/$(1) \
-	NUM_CORES=$(NUM_CORES) \
+	NUM_CORES=$(or $(3),$(NUM_CORES)) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	$(2)
 
@@ -54,7 +56,7 @@ $(CHANNEL_STAGES): channel-%:
 	$(call orfs,dpp_channel,$(orfs_target_$*))
 
 $(TOP_STAGES): top-%:
-	$(call orfs,cortez_dpp,$(orfs_target_$*))
+	$(call orfs,cortez_dpp,$(orfs_target_$*),$(TOP_NUM_CORES))
 
 # Any other ORFS target of a level, e.g. make orfs LEVEL=dpp_channel TARGET=gui_place
 .PHONY: orfs
