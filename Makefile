@@ -127,12 +127,14 @@ top-early:
 	  --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/cortez_dpp.early
 
 .PHONY: floorplan-check floorplan-check-bad
-# The check must catch a bank turned R180, the FIFO 20 um from a bank, and supply pads left apart
-# from the core grid.
+# The check must catch a bank turned R180, the FIFO 20 um from a bank, supply pads left apart
+# from the core grid, and supply nets without a port on their pads.
 floorplan-check-bad:
 	$(PYTHON_EXE) scripts/check_floorplan.py --def tests/cases/floorplan_bad_macros.def \
 	  --expect-fail orientation,spacing
 	$(PYTHON_EXE) scripts/check_floorplan.py --def tests/cases/floorplan_bad_pad_supply.def \
+	  --expect-fail pad_supplies
+	$(PYTHON_EXE) scripts/check_floorplan.py --def tests/cases/floorplan_bad_supply_port.def \
 	  --expect-fail pad_supplies
 
 floorplan-check:

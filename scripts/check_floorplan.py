@@ -361,9 +361,25 @@ def check_pads(block, die):
         shapes = [box(block, w) for s in (net.getSWires() if net else []) for w in s.getWires() if not w.isVia()]
         if not any(overlap(s, b) for s in shapes for b in pad_boxes):
             joined.append(f"no {name} grid wire reaches a supply pad")
-    report("pad_supplies", pads and not apart and not joined,
-           f"the supply pins of {len(pads)} pads are on VDD, VSS, IOVDD and IOVSS, and the core grid reaches the supply pads"
-           if pads and not apart and not joined else "; ".join((apart[:4] + joined) or ["no pads"]))
+
+    # Sign-off feeds a supply net only at its ports' pins on a pad, so every supply pad carries a pin
+    # of its net's port, and no abutment ring net is left over.
+    kinds = {"sg13g2_IOPadVdd": "VDD", "sg13g2_IOPadVss": "VSS", "sg13g2_IOPadIOVdd": "IOVDD", "sg13g2_IOPadIOVss": "IOVSS"}
+    unported = []
+    for pad in pads:
+        name = kinds.get(pad.getMaster().getName())
+        if not name:
+            continue
+        bterm = block.findBTerm(name)
+        pins = [box(block, b) for p in (bterm.getBPins() if bterm else []) for b in p.getBoxes()]
+        if not any(overlap(pin, box(block, pad.getBBox())) for pin in pins):
+            unported.append(f"{pad.getName()} has no pin of a {name} port")
+    leftover = [f"ring net {n.getName()} is left" for n in block.getNets() if n.getName().endswith("_RING")]
+    faults = apart[:4] + joined + unported[:4] + leftover[:2]
+    report("pad_supplies", pads and not faults,
+           f"the supply pins of {len(pads)} pads are on VDD, VSS, IOVDD and IOVSS, each supply pad carries a pin of its "
+           "net's port, and the core grid reaches the supply pads"
+           if pads and not faults else "; ".join(faults or ["no pads"]))
 
     abutting, inward = [], []
     for s in SIDES:

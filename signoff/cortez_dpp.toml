@@ -10,6 +10,12 @@ synth = "build/flow/cortez_dpp/results/ihp-sg13g2/cortez_dpp/base/1_2_yosys.v"
 odb = "build/flow/cortez_dpp/results/ihp-sg13g2/cortez_dpp/base/6_final.odb"
 gds = "build/flow/cortez_dpp/results/ihp-sg13g2/cortez_dpp/base/cortez_dpp_chip.gds"
 
+# DECKS
+# The kit's extra rules take over an hour on this die and are left out, as at a release of a design
+# of over 10,000 cells.
+[decks]
+extra_rules = false
+
 # MODES
 [[mode]]
 name = "func"

@@ -108,9 +108,104 @@ add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 # Abutment joins the pads' supply pins on nets of its own (*_RING), which global_connect keeps
 # unless forced. Without this the core ring never meets the supply pads.
 global_connect -force
+
+# SUPPLY BOND PADS
+# A supply pad's bond pad touches the pad's supply pin, so place_bondpad left it on a *_RING net
+# with a port of that name. It joins the pad's own supply net instead, or LVS finds that net
+# shorted to the ring net through the bond pad.
+set bond_prefix IO_BOND_
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "bondpad_70x70"} {
+    continue
+  }
+  set bond_pin [$inst findITerm pad]
+  set ring_net [$bond_pin getNet]
+  if {$ring_net eq "NULL" || ![regexp {\.(\w+)_RING$} [$ring_net getName] -> pin_name]} {
+    continue
+  }
+  set pad [$block findInst [string range [$inst getName] [string length $bond_prefix] end]]
+  if {$pad eq "NULL"} {
+    utl::error FLW 104 "Bond pad [$inst getName] has no pad."
+  }
+  $bond_pin connect [[$pad findITerm $pin_name] getNet]
+}
 foreach net [$block getNets] {
-  if {[string match *_RING [$net getName]] && [llength [$net getITerms]] == 0} {
-    odb::dbNet_destroy $net
+  if {[string match *_RING [$net getName]]} {
+    foreach bterm [$net getBTerms] {
+      odb::dbBTerm_destroy $bterm
+    }
+    if {[llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# SUPPLY PORTS
+# Each supply net gets one port, with a pin on the core-side bus of each of its supply pads. The
+# pad's edge pin under the bond pad is skipped, so that the pin faces the core ring.
+set supply_pads {sg13g2_IOPadVdd {vdd VDD POWER} sg13g2_IOPadVss {vss VSS GROUND}
+                 sg13g2_IOPadIOVdd {iovdd IOVDD POWER} sg13g2_IOPadIOVss {iovss IOVSS GROUND}}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![dict exists $supply_pads [$master getName]]} {
+    continue
+  }
+  lassign [dict get $supply_pads [$master getName]] pin_name net_name sig_type
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    utl::error FLW 105 "Supply net $net_name is missing."
+  }
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+    $bterm setSigType $sig_type
+    $bterm setIoType INOUT
+  }
+  set pin_box NULL
+  foreach mpin [[$master findMTerm $pin_name] getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      set layer [$geometry getTechLayer]
+      if {$layer eq "NULL" || [$geometry yMin] == 0} {
+        continue
+      }
+      if {$pin_box eq "NULL" || [$layer getRoutingLevel] > [[$pin_box getTechLayer] getRoutingLevel]} {
+        set pin_box $geometry
+      }
+    }
+  }
+  set transform [$inst getTransform]
+  set corners {}
+  foreach {x y} [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]] {
+    set point [odb::new_Point $x $y]
+    $transform apply $point
+    lappend corners [$point x] [$point y]
+  }
+  lassign $corners x0 y0 x1 y1
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$pin_box getTechLayer] [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] \
+    [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]
+  $bpin setPlacementStatus FIRM
+}
+
+# SIGNAL PORTS
+# place_bondpad puts each port's pin on the bond pad's top layer. Signals stop at Metal5, so the
+# pin moves to the bond pad's Metal5, which the bond pad's via stack joins to its top metal.
+set port_layer [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $bpin $port_layer {*}$box
+    }
+    $bpin setPlacementStatus FIRM
   }
 }
 
