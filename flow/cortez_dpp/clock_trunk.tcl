@@ -87,6 +87,7 @@ set clock_net [$pad_output getNet]
 set registers {}
 set srams {}
 set partitions {}
+set test_muxes {}
 foreach iterm [$clock_net getITerms] {
   if {$iterm eq $pad_output} {
     continue
@@ -96,13 +97,15 @@ foreach iterm [$clock_net getITerms] {
     lappend partitions $iterm
   } elseif {[$master isBlock]} {
     lappend srams $iterm
+  } elseif {[string match sg13g2_mux2* [$master getName]]} {
+    lappend test_muxes $iterm
   } else {
     lappend registers $iterm
   }
   $iterm disconnect
 }
 utl::info FLW 202 "core_clk: [llength $registers] register and gate sinks, [llength $srams] SRAM clock pins,\
- [llength $partitions] partitions."
+ [llength $partitions] partitions, [llength $test_muxes] test clock muxes."
 
 # ROOT
 # The root buffer stands in the free southwest corner, beside the pad's core-side pin.
@@ -143,6 +146,62 @@ proc quarters {sinks x0 y0} {
   return $found
 }
 
+# Sinks on both sides of a macro row or column would share one tree, whose buffers then stand on
+# the far side of the macro from half their sinks. Each group of sinks that lies more than gap
+# from the rest gets a tap of its own.
+proc split_at_gaps {sinks gap} {
+  foreach axis {1 0} {
+    set ordered [lsort -integer -index $axis [lmap iterm $sinks {list {*}[center_of [$iterm getInst]] $iterm}]]
+    set widest 0
+    set cut 0
+    for {set k 1} {$k < [llength $ordered]} {incr k} {
+      set step [expr {[lindex $ordered $k $axis] - [lindex $ordered [expr {$k - 1}] $axis]}]
+      if {$step > $widest} {
+        set widest $step
+        set cut $k
+      }
+    }
+    if {$widest > $gap} {
+      set low [lmap entry [lrange $ordered 0 [expr {$cut - 1}]] {lindex $entry 2}]
+      set high [lmap entry [lrange $ordered $cut end] {lindex $entry 2}]
+      return [concat [split_at_gaps $low $gap] [split_at_gaps $high $gap]]
+    }
+  }
+  return [list $sinks]
+}
+
+# A group smaller than a leaf cluster (a lone scan lockup latch, say) joins the nearest large group
+# instead of taking a branch of its own.
+proc merge_small {groups size} {
+  set large {}
+  set small {}
+  foreach group $groups {
+    if {[llength $group] >= $size} {
+      lappend large $group
+    } else {
+      lappend small $group
+    }
+  }
+  if {![llength $large]} {
+    return [list [concat {*}$groups]]
+  }
+  foreach group $small {
+    lassign [centroid $group] x y
+    set best 0
+    set best_distance inf
+    for {set k 0} {$k < [llength $large]} {incr k} {
+      lassign [centroid [lindex $large $k]] large_x large_y
+      set distance [expr {abs($large_x - $x) + abs($large_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $k
+        set best_distance $distance
+      }
+    }
+    lset large $best [concat [lindex $large $best] $group]
+  }
+  return $large
+}
+
 proc centroid {sinks} {
   set sum_x 0.0
   set sum_y 0.0
@@ -178,7 +237,9 @@ proc branch_level {branches input_nets step} {
 
 # LINK TAPS
 # The registers that drive the east link pads, directly or through one test gate, have trees of
-# their own, so that out_clk and its data leave their registers on one clock edge.
+# their own, so that out_clk and its data leave their registers on one clock edge. A chain's last
+# flop behind a scan output gate can stand anywhere in the core, and it stays on the tree of its
+# area: on the link's tree one of them (1.2 mm away) gave its leaf net a 300 ps edge.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -202,7 +263,8 @@ foreach pad [$block getInsts] {
     }
   }
   foreach inst $candidates {
-    if {$inst ne "NULL" && [[$inst getMaster] findMTerm Q] ne "NULL"} {
+    if {$inst ne "NULL" && [[$inst getMaster] findMTerm Q] ne "NULL"
+        && [lindex [center_of $inst] 0] >= [$core xMax] - [um 400]} {
       lappend link_registers [$inst getName]
     }
   }
@@ -262,6 +324,7 @@ set quadrant_nets [branch_level $quadrants $quadrant_inputs $step]
 set areas {}
 set area_inputs {}
 set area_gates {}
+array set group_count {}
 dict for {quadrant branch} $quadrants {
   lassign $branch x0 y0 x y sinks
   dict for {quarter area_sinks} [quarters $sinks $x $y] {
@@ -273,9 +336,17 @@ dict for {quadrant branch} $quadrants {
         lappend flops $iterm
       }
     }
-    if {[llength $flops]} {
-      dict set areas ${quadrant}_$quarter [list $x $y {*}[centroid $flops] $flops]
-      dict set area_inputs ${quadrant}_$quarter [dict get $quadrant_nets $quadrant]
+    if {![llength $flops]} {
+      continue
+    }
+    set groups [merge_small [split_at_gaps $flops [um 150]] $::env(CTS_CLUSTER_SIZE)]
+    foreach group $groups {
+      set area ${quadrant}_$quarter
+      if {[llength $groups] > 1} {
+        append area _group[incr group_count($area)]
+      }
+      dict set areas $area [list $x $y {*}[centroid $group] $group]
+      dict set area_inputs $area [dict get $quadrant_nets $quadrant]
     }
   }
 }
@@ -316,12 +387,94 @@ dict for {area gates} $area_gates {
 }
 utl::info FLW 206 "[llength $tap_nets] taps."
 
+# The root or trunk buffer nearest to a point (x, y) in dbu.
+proc nearest_trunk_buffer {x y} {
+  set best NULL
+  set best_distance inf
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getName] eq "clock_root" || [string match clock_trunk_* [$inst getName]]} {
+      lassign [center_of $inst] buffer_x buffer_y
+      set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
 # PARTITION FEED
-# The partitions take their clock from a tree of their own, off the root, which is later padded
-# so that each partition's registers see the top's mean arrival.
-set partition_net [clock_buffer clock_partitions sg13g2_buf_8 [expr {$root_x + [um 20]}] $root_y $root_net]
+# Each partition takes its clock from the nearest trunk buffer along a line of its own, whose last
+# buffer stands at the clock pin. Delay goes in ahead of that buffer later, so that the
+# partition's registers see the top's mean arrival. A delay cell driving the pin directly gave
+# the partition's first clock buffer a 0.7 ns edge, which put its registers 0.3 ns later than
+# its timing view says.
 foreach iterm $partitions {
-  $iterm connect $partition_net
+  lassign [center_of $iterm] pin_x pin_y
+  set source [nearest_trunk_buffer $pin_x $pin_y]
+  lassign [center_of $source] source_x source_y
+  set name [string map {u_ ""} [[$iterm getInst] getName]]
+  set feed [buffer_line clock_partition_$name sg13g2_buf_16 \
+    [list $source_x $source_y $source_x $pin_y $pin_x $pin_y] $step [[$source findITerm X] getNet]]
+  $iterm connect $feed
+  utl::info FLW 208 "[[$iterm getInst] getName] fed from [$source getName]."
+}
+
+# TEST CLOCK MUXES
+# A test clock mux passes core_clk in scan shift and capture. It takes it from the nearest trunk
+# buffer, ahead of the quadrant branches, because its registers sit a whole tree below the mux
+# and the falling-edge ones also behind the pad's slow fall (about 1 ns at the slow corner).
+# Fed from an area tap, those registers came out 1.65 ns after the core registers in shift.
+set test_nets {}
+set mux_nets {}
+set falling_nets {}
+foreach iterm $test_muxes {
+  set mux [$iterm getInst]
+  lassign [center_of $mux] mux_x mux_y
+  set source [nearest_trunk_buffer $mux_x $mux_y]
+  lassign [center_of $source] source_x source_y
+  set domain [string map {u_ ""} [lindex [split [$mux getName] .] 0]]
+  set feed [buffer_line clock_test_$domain sg13g2_buf_16 \
+    [list $source_x $source_y $mux_x $source_y $mux_x $mux_y] $step [[$source findITerm X] getNet]]
+  $iterm connect $feed
+  lappend test_nets [$feed getName]
+  utl::info FLW 209 "[$mux getName] takes core_clk from [$source getName]."
+
+  # The registers behind the clock inverter capture on the clock's falling edge, which leaves the
+  # pad about 1 ns after a rising one. They get a tree of their own from an inverter beside the
+  # mux, so that the rising registers can be delayed against them after the tree is built.
+  set output [[$mux findITerm X] getNet]
+  lappend mux_nets [$output getName]
+  set loads [$output getITerms]
+  set rising [clock_buffer clock_rising_$domain sg13g2_buf_8 $mux_x $mux_y $output]
+  foreach load $loads {
+    set inst [$load getInst]
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_inv_4]
+      set cell [$inst getMaster]
+      $inst setLocation [expr {$mux_x - [$cell getWidth] / 2}] [expr {$mux_y - [$cell getHeight] / 2}]
+      set inverted [[$inst findITerm Y] getNet]
+      set sinks {}
+      foreach sink [$inverted getITerms] {
+        if {[$sink isInputSignal]} {
+          lappend sinks $sink
+        }
+      }
+      set falling [clock_buffer clock_falling_$domain sg13g2_buf_8 {*}[centroid $sinks] $inverted]
+      foreach sink $sinks {
+        $sink disconnect
+        $sink connect $falling
+      }
+      lappend falling_nets [$falling getName]
+    } else {
+      $load disconnect
+      $load connect $rising
+    }
+  }
 }
 
 # NETS BEHIND GATES AND MUXES
@@ -356,7 +509,12 @@ proc gated_nets {nets} {
   }
   return $found
 }
-set behind_gates [gated_nets $tap_nets]
+set behind_gates {}
+foreach net [gated_nets [concat $tap_nets $test_nets]] {
+  if {$net ni $mux_nets} {
+    lappend behind_gates $net
+  }
+}
 utl::info FLW 205 "[llength $behind_gates] nets behind clock gates and muxes."
 
 global_connect
@@ -366,7 +524,7 @@ global_connect
 # limit of 8 binds the tree too. Left to choose, the tree builder takes sg13g2_buf_16 throughout,
 # which overfills the bank channels. The net list is split at spaces, so names with brackets go
 # unquoted.
-set ::env(CTS_ARGS) [list -clk_nets [join [concat $tap_nets [$partition_net getName] $behind_gates]] \
+set ::env(CTS_ARGS) [list -clk_nets [join [concat $tap_nets $falling_nets $behind_gates]] \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets]

@@ -14,10 +14,13 @@ if {$forwarded} {
   create_generated_clock -name out_clk -source [get_ports core_clk] -divide_by 2 [get_ports out_clk]
 }
 
-# Each ADC and command domain is clocked through a test clock mux. OpenSTA counts both mux inputs
-# at its registers whatever the case analysis, so once the tree is built the mux output gets a
-# generated clock of its functional input. Before that the tree builder would stop at it.
-if {$tree_built} {
+# Each ADC and command domain is clocked through a test clock mux. Sign-off holds test_mode at 0,
+# which disables the mux's test input arc, so there the domain registers take the port clock and
+# its input budgets count from the clock pad, as the board sees them. The implementation flow
+# leaves test_mode free and both mux inputs reach the registers, so once the tree is built the
+# mux output gets a generated clock of its functional input. Before that the tree builder would
+# stop at it.
+if {$tree_built && ![info exists ::env(SIGNOFF_MODE)]} {
   foreach mux [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_2" *clock_mux*] {
     set functional [get_pins -of_objects $mux -filter "lib_pin_name == A0"]
     set master [get_clocks -quiet [get_property $functional clocks]]
@@ -111,8 +114,9 @@ set_false_path -hold -to $bist_outputs                         ;# read as static
 
 # CLOCK DOMAIN CROSSINGS
 # ADC and command samples reach core_clk through FIFOs with Gray-coded pointers, and the read
-# pointers return. The domain clocks are the port clocks and, once the tree is built, their mux
-# clocks. One core period bounds each crossing, so a pointer is never seen two codes apart.
+# pointers return. The domain clocks are the port clocks and, in the implementation flow once
+# the tree is built, their mux clocks. One core period bounds each crossing, so a pointer is never
+# seen two codes apart.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks adc_a_clk*] -to [get_clocks core_clk] ;# ADC A entries and write pointer
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks adc_a_clk*] ;# ADC A read pointer and reset
 set_false_path -hold -from [get_clocks adc_a_clk*] -to [get_clocks core_clk] ;# asynchronous clocks, no hold relation
