@@ -28,6 +28,8 @@ results = build/flow/$(1)/results/$(ORFS_PLATFORM)/$(1)/base
 
 CHANNEL_RESULTS := $(call results,dpp_channel)
 TOP_RESULTS := $(call results,cortez_dpp)
+# The chip's final database is the post-route ECO's (flow variant eco).
+TOP_FINAL := $(patsubst %/base,%/eco,$(TOP_RESULTS))
 
 # Views of the hardened partition, read by the top's config.mk. CI builds
 # the top's floorplan on an outline written from the globally placed
@@ -87,34 +89,66 @@ channel-outline: channel-globalplace
 	$(call abstract,3_3_place_gp.odb,$(CHANNEL_OUTLINE),) > $(CHANNEL_OUTLINE)/abstract.log 2>&1
 
 # CHIP GDS
-# The chip's GDS is the database's GDS with the kit's seal ring around the die, the kit's metal
-# fill, and Activ fill in tiles outside the cells (the kit's Activ filler takes hours at this
-# size). Every added shape ends up in the top cell. The kit's scripts run in KLayout with the
-# kit's technology.
+# The chip's GDS is the database's GDS with the kit's seal ring around the die and our own fill
+# in tiles: Activ and GatPoly outside every cell, metal on every layer. The kit's filler.py
+# takes hours for Activ at this size and leaves the core's metal under its minimum density.
+# Every added shape ends up in the top cell.
 TOP_DIE := $(shell sed -n 's/^export DIE_AREA *= *0 0 //p' flow/cortez_dpp/config.mk)
-TOP_GDS := $(TOP_RESULTS)/cortez_dpp_chip.gds
+TOP_GDS = $(TOP_FINAL)/cortez_dpp_chip.gds
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 kit_klayout = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
+FILL_THREADS ?= 2
 
 .PHONY: top-seal top-fill top-gds
-top-seal: $(TOP_RESULTS)/7_1_sealring.gds
+top-seal: $(TOP_FINAL)/7_1_sealring.gds
 top-fill top-gds: $(TOP_GDS)
 
-$(TOP_RESULTS)/6_final.gds:
+$(TOP_FINAL)/6_final.gds:
 	$(MAKE) top-final
+	$(MAKE) top-eco
 
-$(TOP_RESULTS)/7_1_sealring.gds: $(TOP_RESULTS)/6_final.gds
+# The seal ring cell's w runs along y, so the die's height goes in as its width.
+$(TOP_FINAL)/7_1_sealring.gds: $(TOP_FINAL)/6_final.gds
 	$(kit_klayout) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
-	  -rd width=$(word 1,$(TOP_DIE)) -rd height=$(word 2,$(TOP_DIE)) \
-	  -rd input=$< -rd output=$@ > $(TOP_RESULTS)/7_1_sealring.log 2>&1
+	  -rd width=$(word 2,$(TOP_DIE)) -rd height=$(word 1,$(TOP_DIE)) \
+	  -rd input=$< -rd output=$@ > $(TOP_FINAL)/7_1_sealring.log 2>&1
 
-$(TOP_RESULTS)/7_2_metal_fill.gds: $(TOP_RESULTS)/7_1_sealring.gds
-	$(kit_klayout) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd no_activ \
-	  -rd output_file=$@ $< > $(TOP_RESULTS)/7_2_metal_fill.log 2>&1
+$(TOP_GDS): $(TOP_FINAL)/7_1_sealring.gds $(TOP_FINAL)/6_final.gds flow/cortez_dpp/chip_fill.py
+	$(PYTHON_EXE) flow/cortez_dpp/chip_fill.py --input $< --reference $(TOP_FINAL)/6_final.gds \
+	  --top cortez_dpp --threads $(FILL_THREADS) --output $@ > $(TOP_FINAL)/7_2_chip_fill.log 2>&1
 
-$(TOP_GDS): $(TOP_RESULTS)/7_2_metal_fill.gds $(TOP_RESULTS)/6_final.gds flow/cortez_dpp/chip_fill.py
-	$(PYTHON_EXE) flow/cortez_dpp/chip_fill.py --input $< --reference $(TOP_RESULTS)/6_final.gds \
-	  --top cortez_dpp --output $@ > $(TOP_RESULTS)/7_3_chip_fill.log 2>&1
+# POST-ROUTE ECO
+# The routed chip is repaired against its extracted parasitics and routed again as the flow variant
+# eco, beside the base run: results/ihp-sg13g2/cortez_dpp/eco/6_final.odb and 6_final.gds under
+# ECO_WORK_HOME. ECO_INPUT is the folder of the routed 6_final.odb and 6_final.sdc to start from.
+# The test modes and the link outputs are timed as sign-off times them, one session a mode, and
+# the misses go to the repair session.
+ECO_WORK_HOME ?= build/flow/cortez_dpp
+ECO_INPUT ?= $(ECO_WORK_HOME)/results/$(ORFS_PLATFORM)/cortez_dpp/base
+ECO_THREADS := $(TOP_NUM_CORES)
+ECO_RESULTS = $(ECO_WORK_HOME)/results/$(ORFS_PLATFORM)/cortez_dpp/eco
+
+eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/cortez_dpp/config.mk \
+	WORK_HOME=$(ECO_WORK_HOME) \
+	FLOW_VARIANT=eco \
+	NUM_CORES=$(ECO_THREADS) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	ECO_INPUT=$(abspath $(ECO_INPUT)) \
+	$(1)
+eco_session = $(call eco_orfs,run RUN_SCRIPT=flow/cortez_dpp/$(1).tcl RUN_LOG_NAME_STEM=$(2) $(3))
+
+.PHONY: top-eco
+top-eco:
+	mkdir -p $(ECO_RESULTS)
+	$(call eco_session,eco_extract,6_eco_1_extract)
+	SIGNOFF_MODE=func $(call eco_session,eco_modes,6_eco_2_func,CORNERS=slow ECO_SDC=flow/cortez_dpp/func.sdc)
+	SIGNOFF_MODE=shift $(call eco_session,eco_modes,6_eco_2_shift,ECO_SDC=flow/cortez_dpp/shift.sdc)
+	SIGNOFF_MODE=capture $(call eco_session,eco_modes,6_eco_2_capture,ECO_SDC=flow/cortez_dpp/capture.sdc)
+	$(call eco_session,eco,6_eco_3_repair)
+	cp $(ECO_INPUT)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_INPUT)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(call eco_orfs,do-6_report do-gds)
 
 # SIGN-OFF BEFORE ROUTING
 .PHONY: channel-early top-early
@@ -193,7 +227,7 @@ clock-tree-bad:
 	  --out $(CHECKS_DIR)/clock_tree_bad --expect-fail insertion,skew
 
 utilization:
-	$(PYTHON_EXE) scripts/chip_utilization.py --odb $(TOP_RESULTS)/6_final.odb \
+	$(PYTHON_EXE) scripts/chip_utilization.py --odb $(TOP_FINAL)/6_final.odb \
 	  --partition-odb $(CHANNEL_RESULTS)/6_final.odb
 
 # The ten SRAMs alone fill 66% of this core.
@@ -216,7 +250,7 @@ grid-current-bad:
 # be caught.
 SIM_CHANNEL ?= $(CHANNEL_RESULTS)/6_final.odb
 SIM_CHANNEL_SYNTH ?= $(CHANNEL_RESULTS)/1_2_yosys.v
-SIM_TOP ?= $(TOP_RESULTS)/6_final.odb
+SIM_TOP ?= $(TOP_FINAL)/6_final.odb
 SIM_TOP_SYNTH ?= $(TOP_RESULTS)/1_synth.odb
 netlist_sim = $(PYTHON_EXE) scripts/netlist/netlist_sim.py
 

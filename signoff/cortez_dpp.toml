@@ -7,8 +7,8 @@ channel = "build/flow/dpp_channel/views"
 
 [files]
 synth = "build/flow/cortez_dpp/results/ihp-sg13g2/cortez_dpp/base/1_2_yosys.v"
-odb = "build/flow/cortez_dpp/results/ihp-sg13g2/cortez_dpp/base/6_final.odb"
-gds = "build/flow/cortez_dpp/results/ihp-sg13g2/cortez_dpp/base/cortez_dpp_chip.gds"
+odb = "build/flow/cortez_dpp/results/ihp-sg13g2/cortez_dpp/eco/6_final.odb"
+gds = "build/flow/cortez_dpp/results/ihp-sg13g2/cortez_dpp/eco/cortez_dpp_chip.gds"
 
 # DECKS
 # The kit's extra rules take over an hour on this die and are left out, as at a release of a design
