@@ -427,9 +427,38 @@ Coordinates are in um from the core's lower left corner. The wider core moved th
 Power grid
 ~~~~~~~~~~
 
-A core ring on TopMetal1 and TopMetal2 inside the pads, Metal1 rails, TopMetal1 vertical straps (3.2 um every 75.6 um) and TopMetal2 horizontal straps (6 um every 75.6 um) with via stacks to the rails, and Metal5 stripes (2 um every 20 um) across each SRAM's Metal4 supply pins. The partition has Metal1 rails and TopMetal1 straps (2.2 um every 75.6 um) as its block pins, which the top's TopMetal2 joins. The partition routes signals on Metal2 to Metal4, so the top crosses it on Metal5.
+A core ring on TopMetal1 and TopMetal2 inside the pads, Metal1 rails, TopMetal1 vertical straps (3.2 um every 75.6 um) and TopMetal2 horizontal straps (6 um every 75.6 um) with via stacks to the rails, and Metal5 stripes (2 um every 20 um) across each SRAM's Metal4 supply pins. The partition has Metal1 rails and TopMetal1 straps (2.2 um every 75.6 um) as its block pins, which the top's TopMetal2 joins. The partition routes signals on Metal2 to Metal4, so the top crosses it on Metal5. The supply bond pads sit on their pad's supply net, and each supply net has one port with a pin on the core-side bus of every supply pad of its kind, which is where the grid is fed.
 
 Clocking
 ~~~~~~~~
 
-``core_clk`` enters at the west edge's southmost pad. The planned trunk, a root buffer and a placed Metal4 and Metal5 route with double width and spacing to the middle of the core, with four branches to the quadrants and the tree builder below their taps, comes with the first clock tree of the chip. The partition's clock latency is 1.13 ns at the slow corner (first pass), which the top allows for at the partition's clock pins.
+``core_clk`` enters at the west edge's southmost pad. A root buffer drives a trunk of placed buffers at double width and spacing to the middle of the core, with four branches to the quadrants. Below the branches, the tree builder works under 16 area taps, which are split where their registers lie more than 150 um apart. The trunk also feeds:
+
+- each partition's clock pin, along a buffer line of its own from the nearest trunk buffer, with its delay ahead of the last buffer, so that the partition's registers (0.87 ns behind the pin at the slow corner, from its timing view) meet the top's mean arrival;
+- each test clock mux, from the nearest trunk buffer, so that in shift and capture the ADC and command registers stay within the port skew limit;
+- the link's output registers, on two taps of their own beside the east pads.
+
+Behind each test clock mux the rising-edge and falling-edge capture registers have separate branches. The input pad's fall is about 1 ns slower than its rise at the slow corner, so the rising branch is delayed until no falling register is more than 0.4 ns after its domain's mean arrival. ``out_clk`` leaves through its register and pad on the same branch as the link data, with a delay cell ahead of the register.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``b78eaab``, whose ``rtl/`` tree (``0bb6fe17``) every later commit keeps unchanged. The first full pass and the closure runs after it found no fault that needed an RTL change: their misses were in the clock tree, the pad supplies, the constraints and the routing of long nets, and were fixed there. A later RTL change needs a reason from a report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Core
+     - Standard cells after synthesis
+   * - ``cortez_dpp``
+     - 3,050 x 2,600 um
+     - (360, 355.32) to (2,686.56, 2,237.76) um
+     - 26,972, with 10 SRAMs, 80 pads and 4 partitions
+   * - ``dpp_channel``
+     - 435.36 x 434.70 um
+     - (4.80, 3.78) to (430.56, 430.92) um
+     - 6,676
+
+The outlines were measured on the routed databases (``DIEAREA`` and rows). Placed and routed cell counts are in the run records.

@@ -96,3 +96,23 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      - 0 router violations; DRC deck on the partly filled GDS
      - 699,250 placed top cells; 56.9% chip utilization
      - ``top_first_route.rst``
+   * - chip closure, run B (pads fed, clock rework)
+     - ``cortez_dpp``
+     - routed, sign-off of layout and timing
+     - -4.919
+     - -27.72
+     - -0.418 shift
+     - none
+     - 0 router violations
+     - 695,458 placed top cells
+     - ``top_closure.rst``
+   * - chip closure, run B with the ECO
+     - ``cortez_dpp``
+     - ECO routed, GDS with seal ring and fill in tiles, whole sign-off
+     - +0.243
+     - 0
+     - -0.147 func (slow), -0.124 (fast)
+     - none
+     - LVS clean; DRC only on the fill (26 TM2Fil.c, 59,072 off-grid squares)
+     - 710,379 placed top cells; 57.2% chip utilization
+     - ``top_closure.rst``
