@@ -33,6 +33,7 @@ FRONT_END_LAYERS = [
 ]
 
 WORK = {}                       # layout shared with the forked workers
+GRID = 5                        # drawing grid in database units (1 nm)
 
 # drawn, pin, filler, nofill and slit datatypes are 0, 2, 22, 23 and 24
 METALS = {
@@ -154,12 +155,17 @@ def metal_tile(job):
     for datatype in (22, 23, 24):
         keep_out += clipped(layout, top, number, datatype, halo)
     keep_out += clipped(layout, top, *NO_METAL_FILL, halo)
+    if kind == "topmetal":
+        keep_out += WORK["pad_cells"]
     area = (inside & db.Region(tile)) - keep_out
 
     # SQUARES
     # A square's own box must lie in the area, and the squares keep half a space inside the
     # tile to keep their space to the next tile's.
     area &= db.Region(tile.enlarged(-um(layout, space / 2)))
+    # The placer picks its own origin, so each square is moved down and left onto the 5 nm drawing
+    # grid. The area shrinks by one grid step first, so that the move keeps every space.
+    area = area.sized(-GRID)
     squares = []
     for side, pitch in METAL_PATTERNS[name]:
         area = area.with_bbox_min(um(layout, side), None, False)
@@ -168,9 +174,10 @@ def metal_tile(job):
         square = (0.0, 0.0, side, side)
         placed, _ = fill(layout, area, [((number, 22), square)], square, (pitch, pitch))
         shapes = placed[(number, 22)]
-        squares.extend((box.left, box.bottom, box.right, box.top)
-                       for box in (polygon.bbox() for polygon in shapes.each()))
-        area -= shapes.sized(um(layout, space))
+        for box in (polygon.bbox() for polygon in shapes.each()):
+            dx, dy = box.left % GRID, box.bottom % GRID
+            squares.append((box.left - dx, box.bottom - dy, box.right - dx, box.top - dy))
+        area -= shapes.sized(um(layout, space) + GRID)
     return name, number, squares
 
 
@@ -179,6 +186,8 @@ def main():
     start = time.time()
     layout = db.Layout()
     layout.read(args.input)
+    if round(layout.dbu * 1000) != 1:
+        raise SystemExit(f"database unit {layout.dbu} um: the grid step assumes 1 nm")
     top = layout.cell(args.top)
     if top is None:
         raise SystemExit(f"no top cell {args.top} in {args.input}")
@@ -211,7 +220,13 @@ def main():
 
     # METALS
     # Every layer is filled in tiles, on worker processes forked with the layout in memory.
-    WORK.update(layout=layout, top=top, inside=inside)
+    # The pad ring's cells are black boxes to the flow, and TopMetal fill beside their own TopMetal
+    # broke TM2Fil.c, so TopMetal fill stays out of them.
+    pad_cells = db.Region()
+    for inst in top.each_inst():
+        if inst.cell.name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
+            pad_cells.insert(inst.bbox())
+    WORK.update(layout=layout, top=top, inside=inside, pad_cells=pad_cells.merged().sized(um(layout, TOPMETAL_SPACE)))
     step = um(layout, args.tile)
     box = inside.bbox()
     jobs = [(name, number, (x, y, min(x + step, box.right), min(y + step, box.top)))
