@@ -151,9 +151,9 @@ Own checks on the same run:
 Fill after the run
 ------------------
 
-The drc items of the recorded run all come from the fill step. The squares were placed by KLayout's region fill with its own origin, which lies off the 5 nm drawing grid, and TopMetal2 squares beside the corner pad cells came within 3 um of the cells' own TopMetal2. ``chip_fill.py`` now moves each square down and left onto the grid, inside an area shrunk by one grid step, and keeps TopMetal fill out of every pad, corner, filler and bond pad cell. FILL2_RESULT
+The drc items of the recorded run all come from the fill step. The squares were placed by KLayout's region fill with its own origin, which lies off the 5 nm drawing grid, and TopMetal2 squares beside the corner pad cells came within 3 um of the cells' own TopMetal2. ``chip_fill.py`` now moves each square down and left onto the grid, inside an area shrunk by one grid step, and keeps TopMetal fill out of every pad, corner, filler and bond pad cell. On the same database, the new fill took 206 s on 4 threads, and ``signoff run --only drc`` on its GDS (a copy of the configuration naming that GDS) passed every rule of the main deck and density, with no marker counted (1,099 s), and ``signoff run --only lvs`` on it passed all 27 items (1,001 s).
 
 What was not run
 ----------------
 
-The whole sign-off ran on the GDS of the fill step before this change; the new fill has only had the drc check. The trial ECO had only the layout and timing checks. Run B's database was kept for the ECO because run C, with the fanout fix in the clock script, did not route globally; a rebuild from the committed files reproduces run B only if the flow repeats exactly at 8 threads, which the partition's flow has shown at 4 threads but the chip's has not been shown to do.
+The whole sign-off ran on the GDS of the fill step before this change; the new fill has had only the drc and lvs checks. The trial ECO had only the layout and timing checks. Run B's database was kept for the ECO because run C, with the fanout fix in the clock script, did not route globally; a rebuild from the committed files reproduces run B only if the flow repeats exactly at 8 threads, which the partition's flow has shown at 4 threads but the chip's has not been shown to do.

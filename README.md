@@ -23,7 +23,7 @@ Both levels have been through a full pass and a closure pass. The partition `dpp
 | Clock insertion from the pad / skew over both levels | 3.5 ns / 0.7 ns | 2.922 ns / 0.458 ns over 9,875 sinks | own check `make clock-tree` on the same run |
 | Port skew, clock slew | limits of the specification | pass (0.81 ns worst in shift against 1.2; 138 ps against 150) | `runs/top_closure.rst` |
 | Chip IR drop | at most 2.0% (3% with the partition's) | 0.47% VDD, 0.42% VSS; with the partition's 0.61% and 0.53% | sign-off ir, own check `make grid-current` |
-| Chip DRC / LVS | clean | LVS clean; DRC only on the fill (26 TM2Fil.c, 59,072 squares off the 5 nm grid), density passes; the corrected fill passes DRC in a drc-only run | `runs/top_closure.rst` |
+| Chip DRC / LVS | clean | LVS clean; DRC only on the fill (26 TM2Fil.c, 59,072 squares off the 5 nm grid), density passes; the corrected fill passes DRC and LVS in runs of those checks alone | `runs/top_closure.rst` |
 | Chip utilization (cells of both levels and SRAMs over the core) | 53% planned | 53.2% at the floorplan, 57.2% routed | `make floorplan-check`, `make utilization` |
 | Coverage at the top, lines / branches | 90% | 98.7% / 96.9% | chip sign-off, coverage |
 | Mutants caught, all / control | 85% / 70% | partition 86.7% / 90%, chip 86.7% / 85% | sign-off mutants |
