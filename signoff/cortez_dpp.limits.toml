@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 28000                  # twice the top level's own estimate of 14,000 cells
+cells = 28000                  # twice the first estimate of 14,000 cells; 27,036 synthesized at RTL freeze
 
 [limits]
 ir_drop_pct = 2.0              # the chip's 3% per rail, shared: 2.0% top, 1.0% partition
@@ -69,3 +69,9 @@ load_ff = 10000.0
 [[goal]]
 figure = "bench_cycles_per_sample"   # FIGURE cycles_per_sample from the sustained workload
 max = 2.0
+
+# OUTLINE
+
+[[goal]]
+figure = "die_area_um2"              # 3,050 x 2,600 um, the outline of 53% core utilization at RTL freeze
+max = 7930000

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 9000                   # twice the partition's own estimate of 4,500 cells
+cells = 9000                   # twice the first estimate of 4,500 cells; 6,676 synthesized at RTL freeze
 
 [limits]
 ir_drop_pct = 1.0              # the chip's 3% per rail, shared: 2.0% top, 1.0% partition
@@ -25,3 +25,9 @@ uncertainty_ns = [0.05, 0.3]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.05, 0.3]
+
+# OUTLINE
+
+[[goal]]
+figure = "die_area_um2"              # 435.36 x 434.70 um, the outline placed four times in the chip at RTL freeze
+max = 189251
