@@ -6,7 +6,7 @@ Cortez-DPP takes two dual-channel ADC ports, shapes and measures the pulses of f
 Pins
 ----
 
-All signal pads are 3.3 V I/O cells of the kit. Inputs are sampled through ``sg13g2_IOPadIn``, and every output uses ``sg13g2_IOPadOut30mA``. At the slow corner into 10 pF the 30 mA cell gives 4.11 ns rise and 3.91 ns fall delay, against 4.27 ns and 4.05 ns for the 16 mA cell, so it leaves more of the 1.5 ns output window.
+All signal pads are 3.3 V I/O cells of the kit. Inputs are sampled through ``sg13g2_IOPadIn``, and every output uses ``sg13g2_IOPadOut30mA``. Each side also has one core supply pair (``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``) and one I/O supply pair (``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``), on the ports ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS``. At the slow corner into 10 pF the 30 mA cell gives 4.11 ns rise and 3.91 ns fall delay, against 4.27 ns and 4.05 ns for the 16 mA cell, so it leaves more of the 1.5 ns output window.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +144,7 @@ After a reset of the port, with its clock running, two rising edges release the 
 Command link
 ------------
 
-The host sends packets of bytes as nibbles, high nibble first, one nibble on each edge of ``cmd_clk`` for which ``cmd_valid`` is high. The first valid nibble after an invalid one starts a packet, whichever edge it falls on. The packet ends at the first invalid nibble.
+The host sends packets of bytes as nibbles, high nibble first, one nibble on each edge of ``cmd_clk`` for which ``cmd_valid`` is high. The first valid nibble after an invalid one starts a packet, whichever edge it falls on. The packet ends at the first invalid nibble. Nibbles are center-aligned around both edges of ``cmd_clk``, with 3.0 ns of setup and hold at the pad.
 
 .. list-table:: Write packet
    :header-rows: 1
@@ -271,7 +271,7 @@ Pixels and dwells
 
 Acquisition runs while the ``run`` bit of ``CONTROL`` is set. Setting ``run`` resets the pixel number to 0 and the lost-pixel count. The first rising edge of ``pixel_advance`` after that starts the dwell of pixel 0. Each later rising edge ends the current dwell and starts the next pixel's. Clearing ``run`` ends the current dwell as a rising edge would, without starting another, and the ended pixel is read out as usual. Edges of ``pixel_advance`` while ``run`` is clear are ignored.
 
-``pixel_advance`` and ``beam_blank`` must stay high and low for at least 20 ns each. A strobe that is already high when ``rst_n`` rises is not an edge.
+``pixel_advance``, ``beam_blank`` and ``bist_start`` must stay high and low for at least 20 ns each. A strobe that is already high when ``rst_n`` rises is not an edge.
 
 The dwell time counts the core cycles of the dwell in which ``beam_blank`` was low, as seen after its synchronizer. For each channel the live time counts the dwell's cycles in which the channel was not dead. While ``beam_blank`` is high, no event is counted and neither time runs. An event whose peak is captured while the beam is blanked is discarded and is not charged.
 
@@ -549,3 +549,5 @@ With ``test_mode`` high, every register is clocked from ``core_clk`` through tes
    * - 3
      - ``adc_b_data[7]``
      - ``out_data[3]``
+
+With ``scan_enable`` low, each ``core_clk`` pulse captures into every register.
