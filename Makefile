@@ -183,6 +183,8 @@ ci-flow:
 	$(MAKE) top-floorplan DPP_CHANNEL_VIEWS=$(CHANNEL_OUTLINE)
 	$(MAKE) top-early
 	$(MAKE) floorplan-check
+	$(MAKE) pin-list-check PIN_LIST_ODB=$(TOP_RESULTS)/2_floorplan.odb
+	$(MAKE) pin-list-check-bad PIN_LIST_ODB=$(TOP_RESULTS)/2_floorplan.odb
 
 # MODELS AND TESTS
 .PHONY: model test
@@ -305,6 +307,28 @@ sim-reset:
 # rst_n never asserted
 sim-reset-bad:
 	$(netlist_sim) --expect-fail reset $(SIM_TOP) --partition $(SIM_CHANNEL) --skip-reset --name reset_bad
+
+# PIN LIST
+# doc/pin_list.rst is written from the chip database and the interface document. The check fails
+# when the database disagrees with the interface's pin table or the plan's pad order, or when the
+# committed list is out of date.
+PIN_LIST_ODB ?= $(TOP_FINAL)/6_final.odb
+pin_list = $(PYTHON_EXE) scripts/pin_list.py --odb $(PIN_LIST_ODB)
+
+.PHONY: pin-list pin-list-check pin-list-check-bad
+pin-list:
+	$(pin_list) --write doc/pin_list.rst
+
+pin-list-check:
+	$(pin_list) --check doc/pin_list.rst
+
+# adc_a_clk and adc_b_clk on each other's side, bist_pass an input, out_ready left out, a pin with
+# no pad, the 16 mA output cell, and out_clk and out_valid swapped in the pad order; the file is
+# also no pin list of this database
+pin_list_bad := tests/cases/pin_list_bad.rst
+pin-list-check-bad:
+	$(pin_list) --interface $(pin_list_bad) --plan $(pin_list_bad) --check $(pin_list_bad) \
+	  --expect-fail missing,side,order,direction,pad_cell,pin_list
 
 # WHOLE SIGN-OFF
 # Both levels from the sources to GDS, every check of the sign-off command at both levels, then
