@@ -9,11 +9,15 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lib")
 SRAMS = ["RM_IHPSG13_1P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"]
 MODES = ["func", "shift", "bist", "capture"]
 
 # CORNERS
-# Standard cells, pads and SRAMs of each corner. The kit's fast SRAM views are at -55 C.
+# Standard cells, pads and SRAMs of each corner. The kit's fast SRAM views are at -55 C. The standard
+# cells are the flow platform's Liberty, which the flow and sign-off read. The kit's own copy is a
+# later revision that gives each input pin a capacitance range, which makes a long path at the slow
+# corner about 0.3 ns slower than sign-off times it.
 CORNERS = {
     "slow_1p08V_125C": ("sg13g2_stdcell_slow_1p08V_125C", "sg13g2_io_slow_1p08V_3p0V_125C", "slow_1p08V_125C"),
     "fast_1p32V_m40C": ("sg13g2_stdcell_fast_1p32V_m40C", "sg13g2_io_fast_1p32V_3p6V_m40C", "fast_1p32V_m55C"),
@@ -46,6 +50,8 @@ sta::set_gated_clk_checks_enabled 1
 
 # PARASITICS
 # Read after the SDC, because a load set later is not seen until the SPEF is read again.
+# Sign-off writes '|' as the top SPEF's divider, since its flat names hold '/'. Keep the default
+# divider here: the Verilog reader escapes those slashes, and with '|' set most nets lose their parasitics.
 {parasitics}
 report_parasitic_annotation -report_unannotated > {stem}.annotation.rpt
 
@@ -105,7 +111,7 @@ foreach side {{max min}} check {{setup hold}} {{
 
 def libraries(corner):
     cell, pad, sram = CORNERS[corner]
-    files = [os.path.join(KIT, "sg13g2_stdcell", "lib", cell + ".lib"), os.path.join(KIT, "sg13g2_io", "lib", pad + ".lib")]
+    files = [os.path.join(PLATFORM, cell + ".lib"), os.path.join(KIT, "sg13g2_io", "lib", pad + ".lib")]
     files += [os.path.join(KIT, "sg13g2_sram", "lib", f"{name}_{sram}.lib") for name in SRAMS]
     return files
 
@@ -212,6 +218,7 @@ def main():
     problems = []
     files = [args.top_netlist, args.channel_netlist, args.top_report, args.channel_report]
     files += [spef_for(pattern, corner) for pattern in (args.top_spef, args.channel_spef) for corner in CORNERS]
+    files += [path for corner in CORNERS for path in libraries(corner)]
     problems += [f"missing {path}" for path in files if path and not os.path.exists(path)]
     modes = []
     for mode in args.modes.split(","):

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Project test command: model tests, unit bench, sign-off bench and mutants at both levels,
-# the partition through global placement, early sign-off of both levels, the floorplan check and
-# the bad-input cases of the project's own checks.
+# Project test command: model tests, unit bench, sign-off bench, mutants and coverage at both
+# levels, the partition through global placement, early sign-off of both levels, the floorplan
+# check and the bad-input cases of the project's own checks.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -36,8 +36,8 @@ step model_tests python3 -m pytest -q model/tests
 step histogram_bank_unit tests/run_unit.sh
 
 # SIGN-OFF FUNCTION CHECKS
-step channel_bench signoff_only signoff/dpp_channel.toml lock,design,bench,mutants build/signoff/ci_channel
-step top_bench signoff_only signoff/cortez_dpp.toml lock,design,bench,mutants build/signoff/ci_top
+step channel_bench signoff_only signoff/dpp_channel.toml lock,design,bench,mutants,coverage build/signoff/ci_channel
+step top_bench signoff_only signoff/cortez_dpp.toml lock,design,bench,mutants,coverage build/signoff/ci_top
 
 # FLOW THROUGH GLOBAL PLACEMENT, EARLY SIGN-OFF, FLOORPLAN CHECK
 step flow make ci-flow NUM_CORES="$jobs"
