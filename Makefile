@@ -330,6 +330,114 @@ pin-list-check-bad:
 	$(pin_list) --interface $(pin_list_bad) --plan $(pin_list_bad) --check $(pin_list_bad) \
 	  --expect-fail missing,side,order,direction,pad_cell,pin_list
 
+# HAND-OFF VIEWS
+# Both levels' views are written from their signed-off databases into build/views/LEVEL: GDS,
+# LEF, Liberty at three corners, netlists with and without supply pins, SPEF at the sign-off
+# corners, the SDC of each mode and the scan chain order. Each OpenROAD session does one thing and
+# reads the netlist session's copy of the database, so every view names objects alike. The chip's
+# views need the partition's, and run after make top-gds. views-check reads them back.
+VIEWS_DIR := build/views
+VIEWS_WORK := build/views_work
+VIEWS_THREADS := 2
+VIEWS_CHANNEL_ODB ?= $(CHANNEL_RESULTS)/6_final.odb
+VIEWS_CHANNEL_GDS ?= $(CHANNEL_RESULTS)/6_final.gds
+VIEWS_TOP_ODB ?= $(TOP_FINAL)/6_final.odb
+VIEWS_TOP_GDS ?= $(TOP_GDS)
+# Sign-off's extraction rules; the platform's IHP_rcx_patterns.rules is the same file.
+VIEWS_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Corners by their Liberty suffix, with the sign-off name and the kit's pad and SRAM corners.
+# The kit's fast SRAM model is characterized at -55 C, the cells and pads at -40 C.
+VIEW_CORNERS := slow typ fast
+view_corner_slow := slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C
+view_corner_typ := typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C
+view_corner_fast := fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C
+
+VIEW_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+VIEW_SRAMS := RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+view_stdcell_lib = $(FLOW_HOME)/platforms/$(ORFS_PLATFORM)/lib/sg13g2_stdcell_$(word 1,$(view_corner_$(1))).lib
+
+# One session: $(1) level, $(2) script under flow/lib, $(3) log name, $(4) further settings
+view_session = LEVEL_NAME=$(1) LEVEL_VIEWS=$(VIEWS_DIR)/$(1) LEVEL_WORK=$(VIEWS_WORK)/$(1) \
+	LEVEL_DATABASE=$(VIEWS_WORK)/$(1)/$(1).odb PLATFORM_DIR=$(FLOW_HOME)/platforms/$(ORFS_PLATFORM) $(4) \
+	openroad -no_init -threads $(VIEWS_THREADS) -exit flow/lib/$(2).tcl > $(VIEWS_WORK)/$(1)/$(3).log 2>&1
+
+view_liberty = $(call view_session,$(1),abstract,liberty_$(2),$(view_timing_$(1)) VIEW_CORNER=$(2) \
+	LEVEL_SPEF=$(VIEWS_DIR)/$(1)/$(1)_$(word 1,$(view_corner_$(2))).spef LEVEL_LIBS='$(call view_macros_$(1),$(2))')
+
+view_sdc = SIGNOFF_MODE=$(2) $(call view_session,$(1),view_sdc,sdc_$(2),LEVEL_SDC=$(call view_sdc_$(1),$(2)) \
+	LEVEL_SPEF=$(VIEWS_DIR)/$(1)/$(1)_slow_1p08V_125C.spef \
+	LEVEL_LIBS='$(call view_stdcell_lib,slow) $(call view_macros_$(1),slow)')
+
+define level_views
+rm -rf $(VIEWS_DIR)/$(1) $(VIEWS_WORK)/$(1)
+mkdir -p $(VIEWS_DIR)/$(1) $(VIEWS_WORK)/$(1)
+$(call view_session,$(1),view_netlist,netlist,LEVEL_SOURCE_DATABASE=$(view_database_$(1)))
+$(call view_session,$(1),view_extract,extract,VIEW_RCX_RULES=$(VIEWS_RCX_RULES))
+$(foreach corner,$(VIEW_CORNERS),$(call view_liberty,$(1),$(corner))
+)
+$(foreach mode,$(view_modes_$(1)),$(call view_sdc,$(1),$(mode))
+)
+$(PYTHON_EXE) scripts/netlist/scan_chains.py $(VIEWS_DIR)/$(1)/$(1).v $(view_scan_$(1)) --order $(VIEWS_DIR)/$(1)/$(1)_scan_chains.txt
+cp $(view_gds_$(1)) $(VIEWS_DIR)/$(1)/$(1).gds
+endef
+
+# The partition's timing views, like channel-abstract's, leave the clock port without a driving
+# cell and the test pins free, so that the top sees the scan arcs too.
+view_database_dpp_channel = $(VIEWS_CHANNEL_ODB)
+view_gds_dpp_channel = $(VIEWS_CHANNEL_GDS)
+view_modes_dpp_channel := func shift
+view_sdc_dpp_channel = flow/dpp_channel/dpp_channel.sdc
+view_timing_dpp_channel := LEVEL_SDC=flow/dpp_channel/dpp_channel.sdc ABSTRACT_VIEW=1
+view_macros_dpp_channel :=
+view_scan_dpp_channel :=
+
+# The chip's timing views are of the functional mode. Its abstract covers every metal and via
+# layer, leaving only the pins.
+VIEW_LAYERS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
+view_database_cortez_dpp = $(VIEWS_TOP_ODB)
+view_gds_cortez_dpp = $(VIEWS_TOP_GDS)
+view_modes_cortez_dpp := func shift capture bist
+view_sdc_cortez_dpp = flow/cortez_dpp/$(1).sdc
+view_timing_cortez_dpp := LEVEL_SDC=flow/cortez_dpp/func.sdc SIGNOFF_MODE=func LEVEL_COVERED_LAYERS='$(VIEW_LAYERS)'
+view_macros_cortez_dpp = $(VIEW_KIT)/sg13g2_io/lib/sg13g2_io_$(word 2,$(view_corner_$(1))).lib \
+	$(foreach sram,$(VIEW_SRAMS),$(VIEW_KIT)/sg13g2_sram/lib/$(sram)_$(word 3,$(view_corner_$(1))).lib) \
+	$(VIEWS_DIR)/dpp_channel/dpp_channel_$(1).lib
+view_scan_cortez_dpp := --partition $(VIEWS_DIR)/dpp_channel/dpp_channel.v
+
+.PHONY: views views-channel views-top
+views: views-channel views-top
+
+views-channel:
+	$(call level_views,dpp_channel)
+
+# The chip's sessions read the partition's views, so those are written first.
+views-top: views-channel
+	$(call level_views,cortez_dpp)
+
+# READ-BACK
+# Each level and corner in a fresh OpenROAD session: the cells' LEF and Liberty, the netlist linked
+# against them, the SPEF and its annotation, the level's own LEF and Liberty against the netlist's
+# ports, then each mode's SDC on the linked netlist.
+views_check = $(PYTHON_EXE) scripts/views_check.py --views $(VIEWS_DIR)
+
+.PHONY: views-check views-check-channel views-check-top views-check-bad
+views-check: views-check-channel views-check-top
+
+views-check-channel:
+	$(views_check) --level dpp_channel --modes func,shift --out $(VIEWS_WORK)/check/dpp_channel
+
+views-check-top:
+	$(views_check) --level cortez_dpp --below dpp_channel --pads-and-srams --chains 4 \
+	  --modes func,shift,capture,bist --out $(VIEWS_WORK)/check/cortez_dpp
+
+# A netlist with a cell that the kit does not have, and a SPEF cut off in its second net
+views-check-bad:
+	$(PYTHON_EXE) scripts/views_check.py --views tests/cases/views_bad --level bad_cell --corners typ_1p20V_25C \
+	  --parts link --out $(VIEWS_WORK)/check/bad_cell --expect-fail link
+	$(PYTHON_EXE) scripts/views_check.py --views tests/cases/views_bad --level bad_spef --corners typ_1p20V_25C \
+	  --parts link,spef --out $(VIEWS_WORK)/check/bad_spef --expect-fail spef
+
 # WHOLE SIGN-OFF
 # Both levels from the sources to GDS, every check of the sign-off command at both levels, then
 # the project's own checks and netlist simulations, which read those runs. Every step runs even
