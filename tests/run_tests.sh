@@ -43,6 +43,7 @@ step top_bench signoff_only signoff/cortez_dpp.toml lock,design,bench,mutants,co
 step flow make ci-flow NUM_CORES="$jobs"
 step floorplan_check_bad_input make floorplan-check-bad
 step own_checks_bad_inputs make own-checks-bad CHECKS_DIR=build/checks_bad
+step views_check_bad_inputs make views-check-bad
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
