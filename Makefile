@@ -118,37 +118,59 @@ $(TOP_GDS): $(TOP_FINAL)/7_1_sealring.gds $(TOP_FINAL)/6_final.gds flow/cortez_d
 	  --top cortez_dpp --threads $(FILL_THREADS) --output $@ > $(TOP_FINAL)/7_2_chip_fill.log 2>&1
 
 # POST-ROUTE ECO
-# The routed chip is repaired against its extracted parasitics and routed again as the flow variant
-# eco, beside the base run: results/ihp-sg13g2/cortez_dpp/eco/6_final.odb and 6_final.gds under
-# ECO_WORK_HOME. ECO_INPUT is the folder of the routed 6_final.odb and 6_final.sdc to start from.
-# The test modes and the link outputs are timed as sign-off times them, one session a mode, and
-# the misses go to the repair session.
+# The routed chip is repaired against its extracted parasitics and routed again, in three passes
+# beside the base run: flow variant eco_1 from the routed base, eco_2 from eco_1 and eco from
+# eco_2. Nets that a pass adds or changes are judged by estimates, which missed the readout and
+# BIST nets' capacitance by up to four times and hold at SRAM pins by up to 0.4 ns, so each later
+# pass repairs what the extraction of the one before shows, and changes fewer nets. The final
+# database is results/ihp-sg13g2/cortez_dpp/eco/6_final.odb with its 6_final.gds. Each pass times
+# the test modes and the link outputs as sign-off times them, one session a mode, and hands the
+# misses to its repair session.
 ECO_WORK_HOME ?= build/flow/cortez_dpp
-ECO_INPUT ?= $(ECO_WORK_HOME)/results/$(ORFS_PLATFORM)/cortez_dpp/base
 ECO_THREADS := $(TOP_NUM_CORES)
-ECO_RESULTS = $(ECO_WORK_HOME)/results/$(ORFS_PLATFORM)/cortez_dpp/eco
+eco_results = $(ECO_WORK_HOME)/results/$(ORFS_PLATFORM)/cortez_dpp/$(1)
+ECO_RESULTS = $(call eco_results,eco)
 
+# $(1) variant, $(2) input folder, $(3) targets
 eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/cortez_dpp/config.mk \
 	WORK_HOME=$(ECO_WORK_HOME) \
-	FLOW_VARIANT=eco \
+	FLOW_VARIANT=$(1) \
 	NUM_CORES=$(ECO_THREADS) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' \
-	ECO_INPUT=$(abspath $(ECO_INPUT)) \
-	$(1)
-eco_session = $(call eco_orfs,run RUN_SCRIPT=flow/cortez_dpp/$(1).tcl RUN_LOG_NAME_STEM=$(2) $(3))
+	ECO_INPUT=$(abspath $(2)) \
+	$(3)
+eco_session = $(call eco_orfs,$(1),$(2),run RUN_SCRIPT=flow/cortez_dpp/$(3).tcl RUN_LOG_NAME_STEM=$(4) $(5))
 
-.PHONY: top-eco
+# $(1) variant, $(2) input folder, $(3) estimate of changed nets (global_routing or placement)
+define eco_pass
+	mkdir -p $(call eco_results,$(1))
+	$(call eco_session,$(1),$(2),eco_extract,6_eco_1_extract)
+	SIGNOFF_MODE=func $(call eco_session,$(1),$(2),eco_modes,6_eco_2_func,CORNERS=slow ECO_SDC=flow/cortez_dpp/func.sdc)
+	SIGNOFF_MODE=shift $(call eco_session,$(1),$(2),eco_modes,6_eco_2_shift,ECO_SDC=flow/cortez_dpp/shift.sdc)
+	SIGNOFF_MODE=capture $(call eco_session,$(1),$(2),eco_modes,6_eco_2_capture,ECO_SDC=flow/cortez_dpp/capture.sdc)
+	ECO_ESTIMATE=$(3) $(call eco_session,$(1),$(2),eco,6_eco_3_repair)
+	cp $(2)/6_final.sdc $(call eco_results,$(1))/6_1_fill.sdc
+	cp $(2)/6_final.sdc $(call eco_results,$(1))/6_final.sdc
+endef
+
+.PHONY: top-eco top-eco-1 top-eco-2 top-eco-3
 top-eco:
-	mkdir -p $(ECO_RESULTS)
-	$(call eco_session,eco_extract,6_eco_1_extract)
-	SIGNOFF_MODE=func $(call eco_session,eco_modes,6_eco_2_func,CORNERS=slow ECO_SDC=flow/cortez_dpp/func.sdc)
-	SIGNOFF_MODE=shift $(call eco_session,eco_modes,6_eco_2_shift,ECO_SDC=flow/cortez_dpp/shift.sdc)
-	SIGNOFF_MODE=capture $(call eco_session,eco_modes,6_eco_2_capture,ECO_SDC=flow/cortez_dpp/capture.sdc)
-	$(call eco_session,eco,6_eco_3_repair)
-	cp $(ECO_INPUT)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(ECO_INPUT)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(call eco_orfs,do-6_report do-gds)
+	$(MAKE) top-eco-1
+	$(MAKE) top-eco-2
+	$(MAKE) top-eco-3
+
+top-eco-1:
+	$(call eco_pass,eco_1,$(TOP_RESULTS),global_routing)
+	cp $(call eco_results,eco_1)/6_1_fill.odb $(call eco_results,eco_1)/6_final.odb
+
+top-eco-2:
+	$(call eco_pass,eco_2,$(call eco_results,eco_1),placement)
+	cp $(call eco_results,eco_2)/6_1_fill.odb $(call eco_results,eco_2)/6_final.odb
+
+top-eco-3:
+	$(call eco_pass,eco,$(call eco_results,eco_2),placement)
+	$(call eco_orfs,eco,$(call eco_results,eco_2),do-6_report do-gds)
 
 # SIGN-OFF BEFORE ROUTING
 .PHONY: channel-early top-early
@@ -440,15 +462,22 @@ views-check-bad:
 
 # WHOLE SIGN-OFF
 # Both levels from the sources to GDS, every check of the sign-off command at both levels, then
-# the project's own checks and netlist simulations, which read those runs. Every step runs even
-# after a failure, and the target fails if any did.
+# the project's own checks, the netlist simulations, the hand-off views and the pin list, which
+# read those runs. Both sign-off runs record their figures in runs/signoff.csv, and the
+# partition's runs beside the chip's flow. Every step runs even after a failure, and the target
+# fails if any did. Each step's start is logged for the run record.
 .PHONY: signoff
 signoff:
-	@status=0; \
-	$(MAKE) channel-abstract || status=1; \
-	$(MAKE) top-gds || status=1; \
-	signoff run signoff/dpp_channel.toml -j $(NUM_CORES) --out build/signoff/dpp_channel || status=1; \
-	signoff run signoff/cortez_dpp.toml -j $(NUM_CORES) --out build/signoff/cortez_dpp || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) netlist-sims || status=1; \
-	exit $$status
+	@status=0; stamp() { echo "=== $$1 $$(date -u +%H:%M:%S)"; }; mkdir -p build/signoff; \
+	stamp channel-abstract; $(MAKE) channel-abstract || status=1; \
+	stamp channel-signoff; \
+	( signoff run signoff/dpp_channel.toml -j $(NUM_CORES) --record --out $(CHANNEL_SIGNOFF) \
+	    > build/signoff/dpp_channel.log 2>&1 ) & channel=$$!; \
+	stamp top-gds; $(MAKE) top-gds || status=1; \
+	wait $$channel || status=1; stamp channel-signoff-ended; cat build/signoff/dpp_channel.log; \
+	stamp top-signoff; signoff run signoff/cortez_dpp.toml -j $(TOP_NUM_CORES) --record --out $(TOP_SIGNOFF) || status=1; \
+	stamp own-checks; $(MAKE) own-checks || status=1; \
+	stamp netlist-sims; $(MAKE) netlist-sims || status=1; \
+	stamp views; $(MAKE) views views-check || status=1; \
+	stamp pin-list; $(MAKE) pin-list-check || status=1; \
+	stamp end; exit $$status

@@ -183,8 +183,8 @@ reason = "scan input of a partition, which reaches only scan-flop test inputs th
 # MUTANTS
 [[mutants.keep]]
 module = "clock_gate"
-reason = "one kit clock-gate cell; its test enable only matters while scan chains shift, and the chains are inserted in layout, so the RTL bench cannot reach it; a scan shift simulation on the netlist is to cover it and is not written yet"
+reason = "one kit clock-gate cell; its test enable only matters while scan chains shift, and the chains are inserted in layout, so the RTL bench cannot reach it; the scan shift simulation on the routed netlist (make sim-scan-chip) shifts every chain through these gates"
 
 [[mutants.keep]]
 module = "clock_mux"
-reason = "one kit mux cell that selects core_clk in test mode; with test_mode high the link is held idle, so no bench output depends on it; a scan shift simulation on the netlist is to cover it and is not written yet"
+reason = "one kit mux cell that selects core_clk in test mode; with test_mode high the link is held idle, so no bench output depends on it; the scan shift simulation on the routed netlist (make sim-scan-chip) clocks every chain through these muxes"

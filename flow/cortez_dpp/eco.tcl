@@ -28,19 +28,41 @@ source $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# Nets that the ECO leaves alone keep their extracted parasitics. Changed nets get global-route
-# estimates, since the SPEF is read over the estimates.
+# Nets that the ECO leaves alone keep their extracted parasitics. Changed nets get estimates, since
+# the SPEF is read over them: from global routes in the first pass, from placement in the second,
+# where the global route tree of a net added by the first pass missed one of its pins (RSZ-0074).
 source $::env(FASTROUTE_TCL)
 remove_fillers
 # The readout strip is crowded, and the added buffers stopped incremental routing there (GRT-0232)
 # until congestion was allowed. The detailed router clears it.
 global_route -start_incremental -allow_congestion
-estimate_parasitics -global_routing
+estimate_parasitics -$::env(ECO_ESTIMATE)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
 }
 step "Parasitics"
 report_state "Routed"
+
+# Functional hold slack of each pin that misses hold in a test mode, before any repair
+set routed_hold {}
+foreach mode {shift capture} {
+  set file [open $::env(RESULTS_DIR)/eco_$mode.misses]
+  while {[gets $file line] >= 0} {
+    lassign $line kind corner inst_name pin_name slack
+    if {$kind ne "hold" || $slack >= 0} {
+      continue
+    }
+    set pin [sta::find_pin $inst_name/$pin_name]
+    if {$pin eq "NULL"} {
+      continue
+    }
+    set paths [find_timing_paths -path_delay min -to $pin -group_path_count 1]
+    if {[llength $paths]} {
+      dict set routed_hold [list $inst_name $pin_name] [get_property [lindex $paths 0] slack]
+    }
+  }
+  close $file
+}
 
 # SNAPSHOT
 # Pins and placement of every net before the ECO, so that only changed nets lose their wires and
@@ -126,6 +148,9 @@ set rc_file $::env(PLATFORM_DIR)/setRC.tcl
 set rc [open $rc_file]
 set scaled_rc [regsub -all -- {-capacitance ([0-9.eE+-]+)} [read $rc] {-capacitance [expr {3 * \1}]}]
 close $rc
+# The Liberty fanout limit of 8 binds at sign-off, but repair_design only splits a net by fanout
+# when the limit is set.
+set_max_fanout 8 [current_design]
 eval $scaled_rc
 repair_design
 source $rc_file
@@ -135,14 +160,61 @@ report_state "Repaired design"
 
 repair_timing -setup -setup_margin 0.1
 step "Repair setup"
-repair_timing -hold -hold_margin 0.1 -setup_margin 0.0
-step "Repair hold"
 
-# Hold buffers at SRAM pins can break the pins' slew limit. Sign-off's slow slews read a few
-# percent above the repair view's.
-repair_design -slew_margin 30 -cap_margin 20
-step "Repair hold buffers"
+# SRAM PIN DRIVERS
+# repair_design leaves a weak buffer on a short net at an SRAM pin over the pin's slew limit
+# (0.595 ns at the slow corner): a sg13g2_buf_1 fed three BIST data pins of one bank at 0.608 ns.
+# Such a driver is upsized here, ahead of hold repair, since a sharper edge at an SRAM data pin
+# raises its hold time.
+set upsized_drivers 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq "NULL" || [get_property $pin slew_max] < 0.45} {
+      continue
+    }
+    set source [driver_of [$iterm getNet]]
+    if {$source eq "NULL"} {
+      continue
+    }
+    set driver [$source getInst]
+    if {[regexp {^sg13g2_buf_[12]$} [[$driver getMaster] getName]]} {
+      replace_cell [get_cells [$driver getName]] sg13g2_buf_4
+      incr upsized_drivers
+      utl::info FLW 413 "[$driver getName] to sg13g2_buf_4:\
+ [format %.3f [get_property $pin slew_max]] ns at [get_full_name $pin]."
+    }
+  }
+}
+utl::info FLW 414 "$upsized_drivers SRAM pin drivers upsized for slew."
+
+# Hold buffers at SRAM pins can break the pins' slew limit, and the slew repair that follows
+# speeds short paths up again. Hold is repaired once more after each slew repair, so that the
+# last repair keeps hold. Sign-off's slow slews read a few percent above the repair view's.
+for {set round 1} {$round <= 3} {incr round} {
+  repair_timing -hold -hold_margin 0.1 -setup_margin 0.0
+  repair_design -slew_margin 30 -cap_margin 20
+  set hold [expr {min([worst min slow], [worst min fast])}]
+  step "Repair hold, round $round, hold $hold ns"
+  if {$hold >= 0.03} {
+    break
+  }
+}
+if {$hold < 0.03} {
+  repair_timing -hold -hold_margin 0.1 -setup_margin 0.0
+  step "Repair hold"
+}
 report_state "Repaired timing"
+foreach corner $::env(CORNERS) {
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 4 > $::env(REPORTS_DIR)/6_eco_hold_$corner.rpt
+}
 
 # CLOCK EDITS
 # Edits in the database ahead of repair leave the estimates inconsistent (EST-0104), so the clock
@@ -302,9 +374,17 @@ foreach mode {shift capture} {
 set delayed {}
 dict for {key need} $needs {
   lassign $key inst_name pin_name
-  set paths [find_timing_paths -path_delay min -to [get_pins $inst_name/$pin_name] -group_path_count 1]
-  if {[llength $paths] && [get_property [lindex $paths 0] slack] >= $need} {
-    continue
+  set pin [sta::find_pin $inst_name/$pin_name]
+  if {$pin eq "NULL"} {
+    utl::error FLW 415 "$inst_name/$pin_name of the test-mode misses is not in the design."
+  }
+  set paths [find_timing_paths -path_delay min -to $pin -group_path_count 1]
+  if {[llength $paths]} {
+    set slack [get_property [lindex $paths 0] slack]
+    # A path that functional mode times alike, such as SRAM data, was mended by hold repair.
+    if {$slack >= $need || ([dict exists $routed_hold $key] && [dict get $routed_hold $key] < 0 && $slack >= 0)} {
+      continue
+    }
   }
   lappend delayed $inst_name $pin_name [delay_cell [expr {2 * $need + 0.1}]] $need
 }
