@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, against the requirements, the kit's views and the SRAM datasheet, by working concrete cases through it. Every fault below was fixed in the plan and carried into the specification. The last column names the test or run that covers it and whether it has run and passed. Bench runs are named by their ``+test=`` argument (``tb/cortez_dpp_tb.sv``). Every bench run named here passes at both levels under ``signoff run --only bench``, and the Murphi models and the unit bench pass. Items marked otherwise have not run yet.
+The plan was reviewed twice before design work, against the requirements, the kit's views and the SRAM datasheet, by working concrete cases through it. Every fault below was fixed in the plan and carried into the specification. The last column names the test or run that covers it and whether it has run and passed. Bench runs are named by their ``+test=`` argument (``tb/cortez_dpp_tb.sv``). Every bench run named here passes at both levels in CI (``make test``, which runs ``signoff run --only lock,design,bench,mutants,coverage``) and in the whole sign-off of the clean-checkout ``make signoff`` run (``runs/top_signoff.rst``), and the Murphi models and the unit bench pass in CI.
 
 First review
 ------------
@@ -54,7 +54,7 @@ First review
      - 19 um\ :sup:`2` per cell leaves no room for scan flops and hold cells, and the top's sign-off report counts partitions as whole macros, so utilization reads 63%.
      - serious
      - 22 um\ :sup:`2` per cell plus hold cells; utilization is defined once, as cells of both levels plus SRAMs over the chip core, and the project's script measures it.
-     - first-synthesis counts in the plan; ``scripts/check_floorplan.py`` in CI
+     - first-synthesis counts in the plan; ``scripts/check_floorplan.py`` in CI; chip utilization 57.3% routed (``make utilization`` in the clean-checkout run, ``runs/top_signoff.rst``)
    * - 9
      - Metal4 straps in the partition break the grid's layer rule and take signal tracks.
      - serious
@@ -112,7 +112,7 @@ Second review
      - After power-up, BIST or an L or G change, the recursive slow shaper adds and subtracts delay SRAM words that never entered it, and the offset never decays.
      - serious
      - A restart clears the accumulator, and each tap reads zero until its delay holds only samples written since; the channel stays dead for 2L + G steps, and the baseline is loaded then.
-     - bench ``workload`` and ``bist`` from random SRAM contents; gate simulation from random memories at RTL freeze
+     - bench ``workload`` and ``bist`` from random SRAM contents; sign-off ``gatesim`` at both levels from random memories, on the synthesized and final netlists of the clean-checkout run (``runs/top_signoff.rst``)
    * - S2
      - With ``out_ready`` low, a pixel can store events in a free bank and then find the header queue full, so its spectrum has no header.
      - serious

@@ -1,19 +1,19 @@
 name,figure,value
 cortez_dpp,bench_cycles_per_sample,2
-cortez_dpp,cell_area_um2,710379
+cortez_dpp,cell_area_um2,716316
 cortez_dpp,core_area_um2,4.37961e+06
 cortez_dpp,die_area_um2,7.93e+06
 cortez_dpp,excepted_endpoints,676
 cortez_dpp,exceptions,24
-cortez_dpp,hold_slack_ns,-0.147012
+cortez_dpp,hold_slack_ns,0.081648
 cortez_dpp,max_delays_ns,10
 cortez_dpp,multicycles,-1
 cortez_dpp,period_ns,10
-cortez_dpp,power_mw,82.4629
-cortez_dpp,setup_slack_ns,0.243077
+cortez_dpp,power_mw,82.475
+cortez_dpp,setup_slack_ns,0.227697
 cortez_dpp,synth_cells,27036
 cortez_dpp,timed_endpoints,83630
-cortez_dpp,wire_length_um,2.98144e+06
+cortez_dpp,wire_length_um,3.00129e+06
 dpp_channel,bench_cycles_per_sample,2
 dpp_channel,cell_area_um2,128674
 dpp_channel,core_area_um2,181859
