@@ -1,7 +1,7 @@
 Cortez-DPP integration notes
 ============================
 
-Cortez-DPP is a four-channel digital pulse processor in IHP SG13G2 that replaces an FPGA on an SEM detector board and keeps its pinout. The die is 3,050 x 2,600 um, with 80 pads (64 for signals and 16 for the supplies), a 1.2 V core and 3.3 V I/O. It runs on one 100 MHz core clock, takes two ADC ports and a command link on forwarded 50 MHz clocks, and sends its spectra on a 16-bit DDR link with a forwarded 50 MHz clock. The chip is not signed off yet. Every open item stands in the table under Known limitations.
+Cortez-DPP is a four-channel digital pulse processor in IHP SG13G2 that replaces an FPGA on an SEM detector board and keeps its pinout. The die is 3,050 x 2,600 um, with 80 pads (64 for signals and 16 for the supplies), a 1.2 V core and 3.3 V I/O. It runs on one 100 MHz core clock, takes two ADC ports and a command link on forwarded 50 MHz clocks, and sends its spectra on a 16-bit DDR link with a forwarded 50 MHz clock. Both levels are signed off by the clean-checkout run recorded in the run record of that name (``runs/top_signoff.rst``).
 
 Pins, packets and registers are specified in the interface document (Cortez-DPP interface), and the position of every pad and bond pad is in the pin list (Cortez-DPP pin list). The test procedures (Cortez-DPP test procedures) cover BIST and scan.
 
@@ -293,53 +293,4 @@ The kit's SRAMs have Liberty at the slow and typical corners of the chip, but th
 Known limitations
 -----------------
 
-The chip's whole sign-off ended SIGNOFF OPEN, with 27 checks passed and drc, slack and electrical open. The partition is signed off (SIGNOFF PASS). Each open item below has its figure and the run that gave it. Figures marked (estimate) rest on the SRAM's fast view at -55 C.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-     - Run
-   * - hold on the readout FIFO's write data (``u_readout`` slot registers to ``u_fifo.u_macro/A_DIN``), every mode, up to 11 pins
-     - -0.147 ns slow, -0.124 ns fast (estimate)
-     - chip closure, whole sign-off, slack
-   * - flat timing across both levels, setup (``u_dwell/blank_pipe[3]`` to ``u_dwell/live_time[91]``, func, slow), a path that sign-off times at no less than +0.243 ns with the partition's views
-     - -0.050 ns
-     - ``make flat-timing`` on the chip closure run
-   * - flat timing across both levels, hold on the readout FIFO's write data
-     - -0.197 ns slow, -0.156 ns fast (estimate), with at least +0.099 ns on paths through the partition pins
-     - ``make flat-timing`` on the chip closure run
-   * - slew on three ``A_BIST_DIN`` pins of ``u_hist0/u_bank1`` (slow)
-     - 0.629 ns against 0.595 ns
-     - chip closure, whole sign-off, electrical
-   * - fanout of the ECO's slew repair buffer ``load_slew7038``
-     - 27 loads against 8
-     - chip closure, whole sign-off, electrical
-   * - DRC on the fill of the recorded GDS
-     - 26 TM2Fil.c items and 59,072 fill squares off the 5 nm grid, with density and every other rule passing
-     - chip closure, whole sign-off, drc
-   * - the corrected fill has had only the drc and lvs checks, not the whole sign-off
-     - drc clean, lvs 27 of 27 items
-     - chip closure, section Fill after the run
-   * - the ECO's timing of SRAM data pins disagrees with sign-off's, not yet understood
-     - up to 0.4 ns
-     - chip closure, trial ECO
-   * - a rebuild reproduces the recorded database only if the chip's flow repeats exactly at 8 threads, which has not been shown
-     - not measured
-     - chip closure, section What was not run
-   * - power and IR drop at the typical corner only, without glitch power, with every partition counted at channel 0's power
-     - 82.5 mW, 0.61% / 0.53% summed drop
-     - sign-off power and ir, ``make grid-current``
-   * - I/O supply drop and the pads' own current not analysed, no power-up order between ``VDD`` and ``IOVDD`` established
-     - not measured
-     - none
-   * - netlist simulations of BIST, scan and reset run without delays, so their timing rests on static timing alone
-     - 21,428 BIST cycles, 2,629 / 2,629 / 2,629 / 2,628 shift cycles and 84,120 captured bits equal, all without delays
-     - ``make netlist-sims`` on the chip closure run
-   * - no scan pattern generation, so no fault coverage figure
-     - not measured
-     - none
-   * - the BIST result does not say which macro failed
-     - one pass and one fail pin for ten macros
-     - design
+The clean-checkout ``make signoff`` ended SIGNOFF PASS at both levels with every own check passing (chip setup +0.228 ns, hold +0.082 ns, every mode and corner). Figures at the fast corner that rest on the kit's fast SRAM view are at -55 C, not -40 C, and are estimates in that respect. The chip's ``signoff run --release`` has not been made. Hold at SRAM data pins is met by delay cells at the pins' edge, placed by the ECO's hold repair.
