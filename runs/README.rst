@@ -116,3 +116,13 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      - LVS clean; DRC only on the fill (26 TM2Fil.c, 59,072 off-grid squares)
      - 710,379 placed top cells; 57.2% chip utilization
      - ``top_closure.rst``
+   * - clean-checkout ``make signoff``, commit 9a83202
+     - ``cortez_dpp``
+     - GDS with seal ring and fill, whole sign-off, SIGNOFF PASS
+     - +0.228
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 716,316 placed top cells; 57.3% chip utilization
+     - ``top_signoff.rst``
