@@ -122,7 +122,7 @@ Second review
      - No timing mode covers scan capture, where the asynchronous domains share ``core_clk``.
      - serious
      - Sign-off times a mode ``capture`` (``flow/cortez_dpp/capture.sdc``): ``test_mode`` = 1, ``scan_enable`` = 0, every register on ``core_clk`` through the test clock muxes at the tester's 40 ns, ``rst_n`` timed for recovery and removal through the reset bypass, and every pin against the tester's edge as in shift. The partition needs no mode of its own, because ``test_mode`` has no load inside it and ``func`` times it with ``scan_enable`` = 0 at 10 ns.
-     - On a placed copy of the chip with its chains, ``signoff run --early`` finds capture constrained with its exceptions matched, and the crossings check finds no crossing in it. OpenSTA on that copy after a stock clock tree, with placement parasitics and before hold repair, gives setup +6.30 ns (slow) and hold -0.51 ns (fast), the misses all on paths within one clock branch or on the ADC and command FIFO pointers, which the flow's hold repair must cover. On the routed chip of the first full pass, sign-off times capture with setup +4.94 ns and hold -0.22 ns (slow, on the ADC FIFO read-pointer synchronizer, open), and ``make sim-capture-chip`` captures 84,120 bits equal to the synthesized netlist.
+     - On a placed copy of the chip with its chains, ``signoff run --early`` finds capture constrained with its exceptions matched, and the crossings check finds no crossing in it. OpenSTA on that copy after a stock clock tree, with placement parasitics and before hold repair, gives setup +6.30 ns (slow) and hold -0.51 ns (fast), the misses all on paths within one clock branch or on the ADC and command FIFO pointers, which the flow's hold repair must cover. In the clean-checkout run (``runs/top_signoff.rst``), sign-off times capture with setup +4.190 ns (slow) and hold +0.145 ns (slow) and +0.082 ns (fast), and ``make sim-capture-chip`` passes on the routed netlist.
    * - S4
      - BIST may start while a finished pixel still waits in the FIFO and banks, so the host receives test patterns as a spectrum.
      - serious
