@@ -24,7 +24,7 @@ First review
      - After power-up every bin reads random data, so the first packets carry thousands of false records.
      - serious
      - Each ``histogram_bank`` clears both macros after every reset release and every BIST run, and no bank opens before that ends.
-     - bench ``workload`` (first pixel holds only its own events) and ``bist``; sign-off ``gatesim`` at both levels, every bench run from three random starts and from all ones with the memories filled alike, on the synthesized and the final netlists (partition whole run; chip closure run, ``runs/top_closure.rst``)
+     - bench ``workload`` (first pixel holds only its own events) and ``bist``; sign-off ``gatesim`` at both levels, every bench run from three random starts and from all ones with the memories filled alike, on the synthesized and the final netlists (the clean-checkout run, ``runs/top_signoff.rst``)
    * - 3
      - ``bist_start`` during acquisition breaks the macro's rule of no access one cycle around an ``A_BIST_EN`` change, loses events uncharged and leaves March patterns in the spectra.
      - serious
@@ -59,17 +59,17 @@ First review
      - Metal4 straps in the partition break the grid's layer rule and take signal tracks.
      - serious
      - Partition: Metal1 rails and TopMetal1 straps as block pins. Top: TopMetal1 and TopMetal2 with via stacks, Metal5 only in SRAM macro grids. The partition routes on Metal1 to Metal4.
-     - ``scripts/check_floorplan.py``; grid and ir checks of both levels: partition 0.13% drop (``runs/channel_signoff.rst``), chip fed at its supply pads' ports with 0.47% on VDD and 0.42% on VSS (``runs/top_closure.rst``), and 0.61% and 0.53% for both levels summed by ``make grid-current``, against 3%
+     - ``scripts/check_floorplan.py``; grid and ir checks of both levels: partition 0.13% drop (``runs/channel_signoff.rst``), chip fed at its supply pads' ports with 0.471% on VDD and 0.419% on VSS, and 0.604% and 0.529% for both levels summed by ``make grid-current``, against 3% (the clean-checkout run, ``runs/top_signoff.rst``)
    * - 10
      - Output pad delay asymmetry and 1.4 mm of unmatched ``out_clk`` route use most of the 1.5 ns output window.
      - minor
      - One named output pad cell for the whole link, ``out_clk`` in the middle of the link pads, divider and output registers at their pads on one branch.
-     - sign-off timing of ``out_*`` against the forwarded ``out_clk`` at the slow and fast corners: setup +0.244 and +0.515 ns, hold +0.370 and +0.757 ns within the 1.5 ns window (``runs/top_closure.rst``)
+     - sign-off timing of ``out_*`` against the forwarded ``out_clk`` at the slow and fast corners: setup +0.228 and +0.503 ns, hold +0.395 and +0.766 ns within the 1.5 ns window (the clean-checkout run, ``runs/top_signoff.rst``)
    * - 11
      - The east macro stack did not fit the core, and channels were narrower than the 40 um halo.
      - minor
      - Coordinates re-derived for the new core.
-     - ``scripts/check_floorplan.py`` on the chip's floorplan of the closure run, and sign-off ``placement`` and ``macros`` on its routed database (``runs/top_closure.rst``)
+     - ``make floorplan-check`` (``scripts/check_floorplan.py``) on the chip's floorplan of the clean-checkout run, and sign-off ``placement`` and ``macros`` on its routed database (``runs/top_signoff.rst``)
    * - 12
      - A peak in the first cycle that the top counts for a new dwell still carries the old tag.
      - minor
