@@ -229,10 +229,30 @@ flat_inputs = --top-netlist $(TOP_SIGNOFF)/layout/final.v --top-spef '$(TOP_SIGN
 flat_bad_inputs = --top-netlist tests/cases/flat_bad/cortez_dpp.v --channel-netlist tests/cases/flat_bad/dpp_channel.v \
 	--top-spef none --channel-spef none
 
+# ANTENNAS WITH EACH DIODE COUNTED FROM ITS OWN LAYER
+# The kit's deck lets a diode anywhere on a net lift the whole net to the with-diode limit, even
+# where the diode joins the gate only through a higher metal. scripts/antenna_strict.py runs a
+# copy of the deck, written at run time, that counts a diode only from the layer that joins it,
+# on the chip's GDS with seal ring and fill. Ratios up to 220 against the deck's 200 are listed
+# and pass. Its cases: a gate whose diode joins through Metal4 only must fail, and the same with
+# the diode on Metal1, beside a gate at a ratio of 209, must pass.
+ANTENNA_THREADS ?= 4
+.PHONY: antenna-strict antenna-strict-bad
+antenna-strict:
+	$(PYTHON_EXE) scripts/antenna_strict.py --gds $(TOP_GDS) --top cortez_dpp \
+	  --out $(CHECKS_DIR)/antenna_strict --threads $(ANTENNA_THREADS)
+
+antenna-strict-bad:
+	$(PYTHON_EXE) tests/cases/antenna_strict/make_cases.py $(CHECKS_DIR)/antenna_cases
+	$(PYTHON_EXE) scripts/antenna_strict.py --gds $(CHECKS_DIR)/antenna_cases/good.gds \
+	  --top antenna_case --out $(CHECKS_DIR)/antenna_cases/good --threads 1
+	$(PYTHON_EXE) scripts/antenna_strict.py --gds $(CHECKS_DIR)/antenna_cases/bad.gds \
+	  --top antenna_case --out $(CHECKS_DIR)/antenna_cases/bad --threads 1 --expect-fail
+
 .PHONY: own-checks own-checks-bad flat-timing flat-timing-bad clock-tree clock-tree-bad
 .PHONY: utilization utilization-bad grid-current grid-current-bad
 own-checks: flat-timing clock-tree utilization grid-current
-own-checks-bad: flat-timing-bad clock-tree-bad utilization-bad grid-current-bad
+own-checks-bad: flat-timing-bad clock-tree-bad utilization-bad grid-current-bad antenna-strict-bad
 
 flat-timing:
 	$(PYTHON_EXE) scripts/flat_timing.py $(flat_inputs) --top-report $(TOP_SIGNOFF)/report.json \
@@ -475,9 +495,11 @@ signoff:
 	    > build/signoff/dpp_channel.log 2>&1 ) & channel=$$!; \
 	stamp top-gds; $(MAKE) top-gds || status=1; \
 	wait $$channel || status=1; stamp channel-signoff-ended; cat build/signoff/dpp_channel.log; \
+	stamp antenna-strict; mkdir -p $(CHECKS_DIR); ( $(MAKE) antenna-strict > $(CHECKS_DIR)/antenna_strict.log 2>&1 ) & antenna=$$!; \
 	stamp top-signoff; signoff run signoff/cortez_dpp.toml -j $(TOP_NUM_CORES) --record --out $(TOP_SIGNOFF) || status=1; \
 	stamp own-checks; $(MAKE) own-checks || status=1; \
 	stamp netlist-sims; $(MAKE) netlist-sims || status=1; \
 	stamp views; $(MAKE) views views-check || status=1; \
 	stamp pin-list; $(MAKE) pin-list-check || status=1; \
+	wait $$antenna || status=1; stamp antenna-strict-ended; cat $(CHECKS_DIR)/antenna_strict.log; \
 	stamp end; exit $$status

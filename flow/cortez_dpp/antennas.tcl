@@ -2,8 +2,11 @@ source $::env(TOP_FLOW_DIR)/legalize.tcl
 
 # PARTITION ANTENNAS
 # The partition's abstract carries no antenna values, so a net across its edge can break the
-# rule in the GDS while check_antennas passes. A diode goes beside each partition input and beside
-# each gate that a partition drives, and the legalizer takes it to the nearest free site.
+# rule in the GDS while check_antennas passes. A diode goes beside each gate that a partition
+# drives, and one at each partition input, and the legalizer takes it to the nearest free site.
+# For an input that site lies outside the partition's 40 um halo, and the diode may join the net
+# only through upper metal; the gates behind the partition's inputs get their own diodes inside
+# the partition (flow/dpp_channel/antennas.tcl).
 set block [ord::get_db_block]
 set count 0
 

@@ -58,4 +58,5 @@ export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
 
 # ROUTING AND FILL
+export PRE_DETAIL_ROUTE_TCL = flow/dpp_channel/antennas.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
