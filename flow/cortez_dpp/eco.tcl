@@ -487,9 +487,11 @@ detailed_route {*}$route_args
 step "Detailed route"
 
 # Rerouted nets can break the antenna rule again: up to three rounds of diodes and routing.
+# The repair reroutes the diodes' nets globally, and like the ECO's own global route it must allow
+# congestion, or it marks the guides congested and the detailed router refuses them (DRT-0352).
 set rounds 0
 while {[check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log] && $rounds < 3} {
-  repair_antennas sg13g2_antennanp -ratio_margin 20
+  repair_antennas sg13g2_antennanp -ratio_margin 20 -allow_congestion
   detailed_route {*}$route_args
   incr rounds
   step "Antenna repair $rounds"
