@@ -487,14 +487,8 @@ views-check-bad:
 # partition's runs beside the chip's flow. Every step runs even after a failure, and the target
 # fails if any did. Each step's start is logged for the run record.
 .PHONY: signoff
-signoff:
-	@status=0; stamp() { echo "=== $$1 $$(date -u +%H:%M:%S)"; }; mkdir -p build/signoff; \
-	stamp channel-abstract; $(MAKE) channel-abstract || status=1; \
-	stamp channel-signoff; \
-	( signoff run signoff/dpp_channel.toml -j $(NUM_CORES) --record --out $(CHANNEL_SIGNOFF) \
-	    > build/signoff/dpp_channel.log 2>&1 ) & channel=$$!; \
-	stamp top-gds; $(MAKE) top-gds || status=1; \
-	wait $$channel || status=1; stamp channel-signoff-ended; cat build/signoff/dpp_channel.log; \
+# The chip's steps from its sign-off on, shared by signoff and signoff-eco.
+signoff_chip = \
 	stamp antenna-strict; mkdir -p $(CHECKS_DIR); ( $(MAKE) antenna-strict > $(CHECKS_DIR)/antenna_strict.log 2>&1 ) & antenna=$$!; \
 	stamp top-signoff; signoff run signoff/cortez_dpp.toml -j $(TOP_NUM_CORES) --record --out $(TOP_SIGNOFF) || status=1; \
 	stamp own-checks; $(MAKE) own-checks || status=1; \
@@ -503,3 +497,28 @@ signoff:
 	stamp pin-list; $(MAKE) pin-list-check || status=1; \
 	wait $$antenna || status=1; stamp antenna-strict-ended; cat $(CHECKS_DIR)/antenna_strict.log; \
 	stamp end; exit $$status
+
+signoff:
+	@status=0; stamp() { echo "=== $$1 $$(date -u +%H:%M:%S)"; }; mkdir -p build/signoff; \
+	stamp channel-abstract; $(MAKE) channel-abstract || status=1; \
+	stamp channel-signoff; \
+	( signoff run signoff/dpp_channel.toml -j $(NUM_CORES) --record --out $(CHANNEL_SIGNOFF) \
+	    > build/signoff/dpp_channel.log 2>&1 ) & channel=$$!; \
+	stamp top-gds; $(MAKE) top-gds || status=1; \
+	wait $$channel || status=1; stamp channel-signoff-ended; cat build/signoff/dpp_channel.log; \
+	$(signoff_chip)
+
+# After a change to the ECO alone: the three ECO passes again from the chip's routed base, and
+# every later step of signoff. The partition, its sign-off run and the chip's base stay as built.
+.PHONY: signoff-eco
+signoff-eco:
+	@status=0; stamp() { echo "=== $$1 $$(date -u +%H:%M:%S)"; }; \
+	for variant in eco_1 eco_2 eco; do \
+	  rm -rf $(ECO_WORK_HOME)/results/$(ORFS_PLATFORM)/cortez_dpp/$$variant \
+	    $(ECO_WORK_HOME)/logs/$(ORFS_PLATFORM)/cortez_dpp/$$variant \
+	    $(ECO_WORK_HOME)/reports/$(ORFS_PLATFORM)/cortez_dpp/$$variant \
+	    $(ECO_WORK_HOME)/objects/$(ORFS_PLATFORM)/cortez_dpp/$$variant; \
+	done; \
+	stamp top-eco; $(MAKE) top-eco || status=1; \
+	stamp top-gds; $(MAKE) top-gds || status=1; \
+	$(signoff_chip)

@@ -311,6 +311,8 @@ utl::info FLW 403 "$diodes antenna diodes beside gates over the ratio."
 # TIE CELLS AT MACRO PINS
 # A tie cell far from the SRAM pin that it holds drives a long wire, and the mask pins of the
 # readout FIFO broke their slew limit that way. Each one over 100 um away is moved beside its pin.
+# Antenna diodes on the net do not count as loads: a tie whose net had gained one stayed 620 um
+# from A_DIN[45] of the readout FIFO and gave it 0.85 ns of slew against 0.60.
 set ties 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
@@ -320,7 +322,12 @@ foreach inst [$block getInsts] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue
     }
-    set loads [lsearch -all -inline -not [[$iterm getNet] getITerms] $iterm]
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load ne $iterm && [[[$load getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        lappend loads $load
+      }
+    }
     if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
       continue
     }
