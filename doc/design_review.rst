@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, against the requirements, the kit's views and the SRAM datasheet, by working concrete cases through it. Every fault below was fixed in the plan and carried into the specification. The last column names the test or run that covers it and whether it has run and passed. Bench runs are named by their ``+test=`` argument (``tb/cortez_dpp_tb.sv``). Every bench run named here passes at both levels in CI (``make test``, which runs ``signoff run --only lock,design,bench,mutants,coverage``) and in the whole sign-off of the clean-checkout ``make signoff`` run (``runs/top_signoff.rst``), and the Murphi models and the unit bench pass in CI.
+The plan was reviewed twice before design work, against the requirements, the kit's views and the SRAM datasheet, by working concrete cases through it. Every fault below was fixed in the plan and carried into the specification. The last column names the test or run that covers it and whether it has run and passed. Bench runs are named by their ``+test=`` argument (``tb/cortez_dpp_tb.sv``). Every bench run named here passes at both levels in CI (``make test``, which runs ``signoff run --only lock,design,bench,mutants,coverage``) and in the whole sign-off of the build of release 1.0 (``runs/top_signoff.rst``), and the Murphi models and the unit bench pass in CI.
 
 First review
 ------------
@@ -24,7 +24,7 @@ First review
      - After power-up every bin reads random data, so the first packets carry thousands of false records.
      - serious
      - Each ``histogram_bank`` clears both macros after every reset release and every BIST run, and no bank opens before that ends.
-     - bench ``workload`` (first pixel holds only its own events) and ``bist``; sign-off ``gatesim`` at both levels, every bench run from three random starts and from all ones with the memories filled alike, on the synthesized and the final netlists (the clean-checkout run, ``runs/top_signoff.rst``)
+     - bench ``workload`` (first pixel holds only its own events) and ``bist``; sign-off ``gatesim`` at both levels, every bench run from three random starts and from all ones with the memories filled alike, on the synthesized and the final netlists (the build of release 1.0, ``runs/top_signoff.rst``)
    * - 3
      - ``bist_start`` during acquisition breaks the macro's rule of no access one cycle around an ``A_BIST_EN`` change, loses events uncharged and leaves March patterns in the spectra.
      - serious
@@ -54,22 +54,22 @@ First review
      - 19 um\ :sup:`2` per cell leaves no room for scan flops and hold cells, and the top's sign-off report counts partitions as whole macros, so utilization reads 63%.
      - serious
      - 22 um\ :sup:`2` per cell plus hold cells; utilization is defined once, as cells of both levels plus SRAMs over the chip core, and the project's script measures it.
-     - first-synthesis counts in the plan; ``scripts/check_floorplan.py`` in CI; chip utilization 57.3% routed (``make utilization`` in the clean-checkout run, ``runs/top_signoff.rst``)
+     - first-synthesis counts in the plan; ``scripts/check_floorplan.py`` in CI; chip utilization 57.2% routed (``make utilization`` in the build of release 1.0, ``runs/top_signoff.rst``)
    * - 9
      - Metal4 straps in the partition break the grid's layer rule and take signal tracks.
      - serious
      - Partition: Metal1 rails and TopMetal1 straps as block pins. Top: TopMetal1 and TopMetal2 with via stacks, Metal5 only in SRAM macro grids. The partition routes on Metal1 to Metal4.
-     - ``scripts/check_floorplan.py``; grid and ir checks of both levels: partition 0.13% drop (``runs/channel_signoff.rst``), chip fed at its supply pads' ports with 0.471% on VDD and 0.419% on VSS, and 0.604% and 0.529% for both levels summed by ``make grid-current``, against 3% (the clean-checkout run, ``runs/top_signoff.rst``)
+     - ``scripts/check_floorplan.py``; grid and ir checks of both levels: partition 0.133% drop, chip fed at its supply pads' ports with 0.467% on VDD and 0.410% on VSS, and 0.600% and 0.520% for both levels summed by ``make grid-current``, against 3% (the build of release 1.0, ``runs/top_signoff.rst``)
    * - 10
      - Output pad delay asymmetry and 1.4 mm of unmatched ``out_clk`` route use most of the 1.5 ns output window.
      - minor
      - One named output pad cell for the whole link, ``out_clk`` in the middle of the link pads, divider and output registers at their pads on one branch.
-     - sign-off timing of ``out_*`` against the forwarded ``out_clk`` at the slow and fast corners: setup +0.228 and +0.503 ns, hold +0.395 and +0.766 ns within the 1.5 ns window (the clean-checkout run, ``runs/top_signoff.rst``)
+     - sign-off timing of ``out_*`` against the forwarded ``out_clk`` at the slow and fast corners: setup +0.382 and +0.581 ns, hold +0.252 and +0.708 ns within the 1.5 ns window (the build of release 1.0, ``runs/top_signoff.rst``)
    * - 11
      - The east macro stack did not fit the core, and channels were narrower than the 40 um halo.
      - minor
      - Coordinates re-derived for the new core.
-     - ``make floorplan-check`` (``scripts/check_floorplan.py``) on the chip's floorplan of the clean-checkout run, and sign-off ``placement`` and ``macros`` on its routed database (``runs/top_signoff.rst``)
+     - ``make floorplan-check`` (``scripts/check_floorplan.py``) on the chip's floorplan of the build of release 1.0, and sign-off ``placement`` and ``macros`` on its routed database (``runs/top_signoff.rst``)
    * - 12
      - A peak in the first cycle that the top counts for a new dwell still carries the old tag.
      - minor
@@ -112,7 +112,7 @@ Second review
      - After power-up, BIST or an L or G change, the recursive slow shaper adds and subtracts delay SRAM words that never entered it, and the offset never decays.
      - serious
      - A restart clears the accumulator, and each tap reads zero until its delay holds only samples written since; the channel stays dead for 2L + G steps, and the baseline is loaded then.
-     - bench ``workload`` and ``bist`` from random SRAM contents; sign-off ``gatesim`` at both levels from random memories, on the synthesized and final netlists of the clean-checkout run (``runs/top_signoff.rst``)
+     - bench ``workload`` and ``bist`` from random SRAM contents; sign-off ``gatesim`` at both levels from random memories, on the synthesized and final netlists of the build of release 1.0 (``runs/top_signoff.rst``)
    * - S2
      - With ``out_ready`` low, a pixel can store events in a free bank and then find the header queue full, so its spectrum has no header.
      - serious
@@ -122,7 +122,7 @@ Second review
      - No timing mode covers scan capture, where the asynchronous domains share ``core_clk``.
      - serious
      - Sign-off times a mode ``capture`` (``flow/cortez_dpp/capture.sdc``): ``test_mode`` = 1, ``scan_enable`` = 0, every register on ``core_clk`` through the test clock muxes at the tester's 40 ns, ``rst_n`` timed for recovery and removal through the reset bypass, and every pin against the tester's edge as in shift. The partition needs no mode of its own, because ``test_mode`` has no load inside it and ``func`` times it with ``scan_enable`` = 0 at 10 ns.
-     - On a placed copy of the chip with its chains, ``signoff run --early`` finds capture constrained with its exceptions matched, and the crossings check finds no crossing in it. OpenSTA on that copy after a stock clock tree, with placement parasitics and before hold repair, gives setup +6.30 ns (slow) and hold -0.51 ns (fast), the misses all on paths within one clock branch or on the ADC and command FIFO pointers, which the flow's hold repair must cover. In the clean-checkout run (``runs/top_signoff.rst``), sign-off times capture with setup +4.190 ns (slow) and hold +0.145 ns (slow) and +0.082 ns (fast), and ``make sim-capture-chip`` passes on the routed netlist.
+     - On a placed copy of the chip with its chains, ``signoff run --early`` finds capture constrained with its exceptions matched, and the crossings check finds no crossing in it. OpenSTA on that copy after a stock clock tree, with placement parasitics and before hold repair, gives setup +6.30 ns (slow) and hold -0.51 ns (fast), the misses all on paths within one clock branch or on the ADC and command FIFO pointers, which the flow's hold repair must cover. In the build of release 1.0 (``runs/top_signoff.rst``), sign-off times capture with setup +4.766 ns (slow) and hold +0.231 ns (slow) and +0.080 ns (fast), and ``make sim-capture-chip`` passes on the routed netlist.
    * - S4
      - BIST may start while a finished pixel still waits in the FIFO and banks, so the host receives test patterns as a spectrum.
      - serious

@@ -1,7 +1,7 @@
 Cortez-DPP integration notes
 ============================
 
-Cortez-DPP is a four-channel digital pulse processor in IHP SG13G2 that replaces an FPGA on an SEM detector board and keeps its pinout. The die is 3,050 x 2,600 um, with 80 pads (64 for signals and 16 for the supplies), a 1.2 V core and 3.3 V I/O. It runs on one 100 MHz core clock, takes two ADC ports and a command link on forwarded 50 MHz clocks, and sends its spectra on a 16-bit DDR link with a forwarded 50 MHz clock. Both levels are signed off by the clean-checkout run recorded in the run record of that name (``runs/top_signoff.rst``).
+Cortez-DPP is a four-channel digital pulse processor in IHP SG13G2 that replaces an FPGA on an SEM detector board and keeps its pinout. The die is 3,050 x 2,600 um, with 80 pads (64 for signals and 16 for the supplies), a 1.2 V core and 3.3 V I/O. It runs on one 100 MHz core clock, takes two ADC ports and a command link on forwarded 50 MHz clocks, and sends its spectra on a 16-bit DDR link with a forwarded 50 MHz clock. Both levels are signed off by the clean-checkout run of release 1.0 (``runs/top_signoff.rst``), whose figures are quoted below unless another run is named.
 
 Pins, packets and registers are specified in the interface document (Cortez-DPP interface), and the position of every pad and bond pad is in the pin list (Cortez-DPP pin list). The test procedures (Cortez-DPP test procedures) cover BIST and scan.
 
@@ -142,7 +142,7 @@ After ``rst_n`` rises:
 - every channel refills its delay lines (160 samples at the default L and G) before it is live;
 - no dwell opens a bank until the spectra clear has ended, even if ``run`` is set earlier.
 
-The four-state reset simulation on the routed netlists (``make sim-reset``) found every control output known after reset (run record Chip closure pass, section Whole sign-off).
+The four-state reset simulation on the routed netlists (``make sim-reset``) found every control output known after reset (clean-checkout run of release 1.0).
 
 Board timing
 ------------
@@ -169,7 +169,7 @@ Board timing
      - ``out_data[15:0]``, ``out_valid``
      - both edges of ``out_clk``
      - change within 1.5 ns of each ``out_clk`` edge, 10 pF on each pin and on ``out_clk``
-     - setup +0.244 / +0.515 ns, hold +0.370 / +0.757 ns
+     - setup +0.382 / +0.581 ns, hold +0.252 / +0.708 ns
    * - link flow control
      - ``out_ready``
      - asynchronous
@@ -196,7 +196,7 @@ Board timing
      - 0 in functional use
      - held at 0 in the functional modes
 
-The sign-off results come from the whole sign-off run of the chip closure (run record Chip closure pass). The output link is edge-aligned. Each word is stable from 1.5 ns after one ``out_clk`` edge to 1.5 ns before the next, so a receiver that samples 5 ns after each edge has 3.5 ns of setup and of hold at the pins, less the board's own skew between ``out_clk`` and the data.
+The sign-off results come from the whole sign-off run of the chip in the clean-checkout run of release 1.0. The output link is edge-aligned. Each word is stable from 1.5 ns after one ``out_clk`` edge to 1.5 ns before the next, so a receiver that samples 5 ns after each edge has 3.5 ns of setup and of hold at the pins, less the board's own skew between ``out_clk`` and the data.
 
 The 10 pF board load lies above the output pad's Liberty capacitance limit of 2.6 pF at the slow corner, but within its delay tables, which reach 30 pF. Sign-off lists the pads' outputs as an exception for this reason.
 
@@ -211,16 +211,16 @@ Power
      - Run
    * - ``dpp_channel``, each
      - 9.35 mW
-     - sign-off power of the partition (run record Partition sign-off)
+     - sign-off power of the partition
    * - ``cortez_dpp``, with the four partitions
-     - 82.5 mW
-     - sign-off power of the chip (run record Chip closure pass)
+     - 82.2 mW
+     - sign-off power of the chip
 
 Both figures are sign-off's power check on the final netlists with their extracted parasitics, at the typical corner (1.20 V, 25 C) in functional mode. The activity is that of the sustained workload of the chip testbench (``+test=workload``), simulated on the final netlist without delays and averaged over the whole run of about 430 us. The workload resets the chip, configures it over the command link, runs all four channels at 50 MSPS through six pixels of 60 us with pulses at 150, 120, 300 and 250 kcps, and reads every pixel out over the link. Note that:
 
 - glitch power is left out, since the activity comes from a simulation without delays;
-- the partition's figure is that of ``u_channel0`` (150 kcps), and the chip counts each of the four partitions with it, so 37.4 mW of the 82.5 mW are partitions;
-- the figure is not split by supply. The only recorded split is from the first full pass, where the top's own 45.5 mW held 13.5 mW of clock, 8.6 mW of pads and 7.3 mW of SRAMs (run record Chip first full pass).
+- the partition's figure is that of ``u_channel0`` (150 kcps), and the chip counts each of the four partitions with it, so 37.4 mW of the 82.2 mW are partitions;
+- the figure is not split by supply. Sign-off splits it by kind: SRAM macros 44.7 mW, sequential cells 14.9 mW, clock network 12.8 mW, pads 8.6 mW and combinational cells 1.3 mW.
 
 For the board's ``IOVDD`` budget, the link outputs dominate. As a derivation, not a run figure: ``out_clk`` into 10 pF at 3.3 V and 50 MHz takes C V\ :sup:`2` f = 5.4 mW, and so does each data pin that changes on every word. At full link rate the 18 link outputs therefore take about 50 mW with random data and at most 98 mW.
 
@@ -236,22 +236,22 @@ IR drop
      - Limit per rail
      - Run
    * - ``cortez_dpp``
-     - 0.47%
-     - 0.42%
+     - 0.467%
+     - 0.410%
      - 2.0%
-     - sign-off ir of the chip closure
+     - sign-off ir of the chip
    * - ``dpp_channel``
-     - 0.13%
-     - 0.11%
+     - 0.133%
+     - 0.110%
      - 1.0%
      - sign-off ir of the partition, rails as read by ``make grid-current``
    * - both levels added
-     - 0.61%
-     - 0.53%
+     - 0.600%
+     - 0.520%
      - 3.0%
-     - ``make grid-current`` on the chip closure run
+     - ``make grid-current``
 
-The drop of a partition's rails adds to the top's, since the partition is fed through the top's grid. The 3% per rail of the requirements is therefore shared, 2.0% at the top and 1.0% in the partition. ``make grid-current`` also found every grid segment of the chip within the kit's DC current density limits, the worst a Metal1 segment at 14.4% of its limit.
+The drop of a partition's rails adds to the top's, since the partition is fed through the top's grid. The 3% per rail of the requirements is therefore shared, 2.0% at the top and 1.0% in the partition. ``make grid-current`` also found every grid segment of the chip within the kit's DC current density limits, the worst a Metal1 segment of the partition's VDD at 16.5% of its limit.
 
 The drops are static, at the workload's typical-corner power. The pads' own current is left out, and ``IOVDD`` and ``IOVSS`` are not analysed, because they feed no logic cell or macro.
 
@@ -293,4 +293,10 @@ The kit's SRAMs have Liberty at the slow and typical corners of the chip, but th
 Known limitations
 -----------------
 
-The clean-checkout ``make signoff`` ended SIGNOFF PASS at both levels with every own check passing (chip setup +0.228 ns, hold +0.082 ns, every mode and corner). Figures at the fast corner that rest on the kit's fast SRAM view are at -55 C, not -40 C, and are estimates in that respect. The chip's ``signoff run --release`` has not been made. Hold at SRAM data pins is met by delay cells at the pins' edge, placed by the ECO's hold repair.
+Release 1.0 is signed off: SIGNOFF PASS and ``signoff run --release`` at both levels, with every own check passing (chip setup +0.382 ns, hold +0.080 ns, every mode and corner). Its build is not one uninterrupted ``make signoff``: the chip's ECO was rerun with ``make signoff-eco`` after a fix to the ECO script, on the same partition and routed base (``runs/top_signoff.rst``). Known limitations:
+
+- Figures at the fast corner that rest on the kit's fast SRAM view are at -55 C, not -40 C, and are estimates in that respect.
+- Hold at SRAM data pins is met by delay cells at the pins' edge, placed by the ECO's hold repair, not near the launching registers.
+- Sign-off's antenna check, like the kit's deck, lets a diode anywhere on a net cover all its gates. The project's own check, which counts each diode only from the layer that joins it, lists no gate over 200 in the chip's GDS (``make antenna-strict``, ``runs/antenna_strict.rst``). The partition puts its own diode beside every gate behind an input pin, since the chip's diodes for those nets stand outside the partition's halo.
+- No pattern generation has been run, so there is no fault coverage figure.
+- Power and IR drop are static, at the workload's typical-corner activity from a simulation without delays.

@@ -166,9 +166,9 @@ State after a run
 Runs
 ~~~~
 
-``make sim-bist`` runs the chip's testbench for BIST on the routed netlist of the chip's ECO database with the routed partition, using the kit's SRAM and pad models without delays. It resets the chip with every clock running, gives a 100 ns pulse on ``bist_start`` and waits up to 50,000 core cycles. It ended with ``bist_pass`` after 21,428 core cycles and held the result for 200 cycles (run record Chip closure pass, section Whole sign-off). ``make sim-bist-bad`` forces bit 5 of one spectra macro's read data to 1 during the same run and must end in a failure. Each planted fault of the netlist simulations was caught in the first full pass (run record Chip first full pass).
+``make sim-bist`` runs the chip's testbench for BIST on the routed netlist of the chip's ECO database with the routed partition, using the kit's SRAM and pad models without delays. It resets the chip with every clock running, gives a 100 ns pulse on ``bist_start`` and waits up to 50,000 core cycles. It ended with ``bist_pass`` after 21,428 core cycles and held the result for 200 cycles (the clean-checkout run of release 1.0, ``runs/top_signoff.rst``). ``make sim-bist-bad`` forces bit 5 of one spectra macro's read data to 1 during the same run and must end in a failure. Each planted fault of the netlist simulations was caught in the first full pass (run record Chip first full pass).
 
-The simulation has no delays. The timing of the run rests on sign-off's ``bist`` mode, which uses the functional constraints, and one electrical item there is still open (three ``A_BIST_DIN`` pins of one spectra macro, Cortez-DPP integration notes, section Known limitations).
+The simulation has no delays. The timing of the run rests on sign-off's ``bist`` mode, which uses the functional constraints and passed in the same run at every corner, with setup +0.382 ns (slow) and hold +0.100 ns (fast), and with every electrical item.
 
 Scan
 ----
@@ -306,14 +306,14 @@ Timing
      - 0.3 ns and 50 ps
      - 0.3 ns and 50 ps
 
-An output therefore holds its old value until the clock edge at the pin and has its new value 30 ns after it. These figures come from the chip's ``shift`` and ``capture`` modes, which sign-off times at the slow and fast corners with extracted parasitics. In the recorded run setup passed in both modes and the worst port skew, 0.81 ns in shift, is within its 1.2 ns limit. The hold miss on the readout FIFO's write data (-0.147 ns slow) is listed in every mode, shift and capture included. Those pins are data inputs of a macro, and no chain holds the macro.
+An output therefore holds its old value until the clock edge at the pin and has its new value 30 ns after it. These figures come from the chip's ``shift`` and ``capture`` modes, which sign-off times at the slow and fast corners with extracted parasitics. In the clean-checkout run of release 1.0 both modes passed at every corner: shift with setup +4.766 ns (slow) and hold +0.080 ns (fast), capture with setup +4.766 ns and hold +0.080 ns, and the worst port skew, 0.72 ns, is within its 1.2 ns limit.
 
 ``scan_enable`` is held constant in both modes, so its own propagation to the 10,515 flops is not timed. The capture simulation changes it 1 ns after the last shift edge, which leaves 39 ns before the capture edge. A tester should leave at least as much, or stop ``core_clk`` while ``scan_enable`` changes.
 
 Runs
 ~~~~
 
-Both simulations run on the routed netlist of the chip's ECO database with the routed partition, without delays (run record Chip closure pass, section Whole sign-off).
+Both simulations run on the routed netlist of the chip's ECO database with the routed partition, without delays (the clean-checkout run of release 1.0, ``runs/top_signoff.rst``).
 
 - ``make sim-scan-chip`` traces each chain from its scan input to its scan output, then shifts a random stream through all four at 40 ns. Each stream came out after exactly 2,629, 2,629, 2,629 and 2,628 cycles, equal to the traced lengths.
 - ``make sim-capture-chip`` loads eight random patterns, gives each one capture cycle with ``scan_enable`` low and random functional inputs, and compares what is shifted out with the synthesized netlist chained alike. All 84,120 captured bits (8 patterns of 10,515 flops) were equal.

@@ -126,3 +126,23 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      - 0
      - 716,316 placed top cells; 57.3% chip utilization
      - ``top_signoff.rst``
+   * - clean-checkout ``make signoff``, commit a905766 (partition diodes at its inputs)
+     - both
+     - partition signed off; chip stopped in the first ECO pass (DRT-0352)
+     - +1.028 (partition)
+     - 0
+     - +0.055 (partition)
+     - none
+     - 0 (partition)
+     - 129,115 partition cells with 81 diodes
+     - ``top_signoff.rst``
+   * - release 1.0: ``make signoff`` at 4892a9a, ECO and later steps again by ``make signoff-eco`` at 9ddfb84
+     - ``cortez_dpp``
+     - GDS with seal ring and fill, whole sign-off and ``--release`` at both levels, SIGNOFF PASS
+     - +0.382
+     - 0
+     - +0.080
+     - none
+     - 0
+     - 57.2% chip utilization; antenna ratios all under 200
+     - ``top_signoff.rst``

@@ -31,3 +31,13 @@ Chip GDS of the clean-checkout run of 9a83202
 Sign-off's ``antenna`` check passed on the same GDS. The seven gates over 220 all lie inside partitions, 6 to 7 um from their edges, in ``u_channel0`` (north edge) and ``u_channel3`` (east edge). Each is the first gate behind a partition input: the input buffers ``input5`` (``reg_addr[0]``), ``input21`` (``reg_wdata[6]``), ``input49`` (``slow_flat[3]``) and ``input58`` (``slow_rise[4]``), and the hold cells ``hold2329`` (``reg_wdata[4]``), ``hold2314`` (``reg_wdata[7]``) and ``hold2320`` (``reg_wdata[14]``). The chip routes those nets over hundreds of um on Metal3 and Metal4. Its diodes for partition inputs (``flow/cortez_dpp/antennas.tcl``) legalize outside the 40 um halo, for these seven nets 204 to 352 um (Manhattan) from the pin, and join the net only through the chip's upper metal. Neither level's repair sees the ratio: the partition's pins have no wire outside it, and the chip routes with an abstract that carries no gate area. The gate at 200.8, within the allowance, is the scan data pin of the top flop ``u_arbiter/grant_energy[2]``.
 
 The partition now puts a diode beside every gate that an input pin feeds (``flow/dpp_channel/antennas.tcl``, before detailed routing, after the last repair), 81 per partition, so that it joins the gate on Metal4 or below whatever the chip's wire. The partition's detailed routing with them ended with 0 violations in 6 minutes, and its cell area grew from 128,646 to 129,115 um\ :sup:`2`.
+
+Chip GDS of release 1.0
+-----------------------
+
+``make antenna-strict`` in the build of release 1.0 (``runs/top_signoff.rst``), beside the chip's sign-off, 4 threads, 798 s::
+
+    PASS ratio: 0 gate shapes over 220, 0 between 200 and 220, 0 items of other rules
+    ANTENNA STRICT PASS
+
+Sign-off's ``antenna`` check passed on the same GDS. No gate is left above the deck's 200, including the scan data pin of ``u_arbiter/grant_energy[2]`` that the earlier GDS had at 200.8.

@@ -1,29 +1,29 @@
 name,figure,value
 cortez_dpp,bench_cycles_per_sample,2
-cortez_dpp,cell_area_um2,716316
+cortez_dpp,cell_area_um2,711461
 cortez_dpp,core_area_um2,4.37961e+06
 cortez_dpp,die_area_um2,7.93e+06
 cortez_dpp,excepted_endpoints,676
 cortez_dpp,exceptions,24
-cortez_dpp,hold_slack_ns,0.081648
+cortez_dpp,hold_slack_ns,0.079635
 cortez_dpp,max_delays_ns,10
 cortez_dpp,multicycles,-1
 cortez_dpp,period_ns,10
-cortez_dpp,power_mw,82.475
-cortez_dpp,setup_slack_ns,0.227697
+cortez_dpp,power_mw,82.2127
+cortez_dpp,setup_slack_ns,0.381974
 cortez_dpp,synth_cells,27036
 cortez_dpp,timed_endpoints,83630
-cortez_dpp,wire_length_um,3.00129e+06
+cortez_dpp,wire_length_um,2.97984e+06
 dpp_channel,bench_cycles_per_sample,2
-dpp_channel,cell_area_um2,128674
+dpp_channel,cell_area_um2,129115
 dpp_channel,core_area_um2,181859
 dpp_channel,die_area_um2,189251
 dpp_channel,excepted_endpoints,0
 dpp_channel,exceptions,4
-dpp_channel,hold_slack_ns,0.055565
+dpp_channel,hold_slack_ns,0.054883
 dpp_channel,period_ns,10
-dpp_channel,power_mw,9.3534
-dpp_channel,setup_slack_ns,1.0429
+dpp_channel,power_mw,9.35163
+dpp_channel,setup_slack_ns,1.02777
 dpp_channel,synth_cells,6676
 dpp_channel,timed_endpoints,6196
-dpp_channel,wire_length_um,278401
+dpp_channel,wire_length_um,278930

@@ -3,7 +3,7 @@ Hand-off views
 
 ``make views`` writes both levels' views into ``build/views/dpp_channel`` and ``build/views/cortez_dpp``, and ``make views-check`` reads them back in fresh OpenROAD sessions, one per level and corner and one per mode. Both ran on 2 threads.
 
-The figures below are from the clean-checkout ``make signoff`` run of commit 9a83202 (runs/top_signoff.rst), which builds the views from the signed-off databases: the partition's ``dpp_channel/base/6_final.odb`` and ``6_final.gds``, and the chip's ECO database ``cortez_dpp/eco/6_final.odb`` with its GDS ``cortez_dpp_chip.gds`` (seal ring and fill). ``make views`` and ``make views-check`` together took 2 min 25 s of that run (12:26:32 to 12:28:57).
+The figures below are from the build of release 1.0 (``make signoff`` at 4892a9a, then ``make signoff-eco`` at 9ddfb84, runs/top_signoff.rst), which builds the views from the signed-off databases: the partition's ``dpp_channel/base/6_final.odb`` and ``6_final.gds``, and the chip's ECO database ``cortez_dpp/eco/6_final.odb`` with its GDS ``cortez_dpp_chip.gds`` (seal ring and fill). ``make views`` and ``make views-check`` together took 3 min 1 s of that run (20:06:26 to 20:09:27).
 
 Views
 -----
@@ -34,19 +34,19 @@ Read-back
 Every load, link and annotation passed at both levels. The chip's lines from that run::
 
     PASS files: 15 views present in build/views/cortez_dpp
-    PASS gds: cortez_dpp.gds: 208.5 MB, holds the structure cortez_dpp
+    PASS gds: cortez_dpp.gds: 208.3 MB, holds the structure cortez_dpp
     PASS scan: cortez_dpp_scan_chains.txt: 4 chains of 4 expected, 2629 / 2629 / 2629 / 2628 flops and 18 / 28 / 49 / 24 lockup latches listed
-    PASS pg: cortez_dpp.pg.v: the 36654 instances of cortez_dpp.v and 77179 with supply pins alone, every added pin on a supply port (IOVDD, IOVSS, VDD, VSS)
-    PASS link: slow_1p08V_125C: 36654 instances, 35683 nets, every cell in the Liberty
-    PASS spef: slow_1p08V_125C: every driver annotated but 541 without a wire (477 no_load, 64 pad_pin), first adc_a_clk, adc_a_data[0], adc_a_data[10]
+    PASS pg: cortez_dpp.pg.v: the 36317 instances of cortez_dpp.v and 77433 with supply pins alone, every added pin on a supply port (IOVDD, IOVSS, VDD, VSS)
+    PASS link: slow_1p08V_125C: 36317 instances, 35430 nets, every cell in the Liberty
+    PASS spef: slow_1p08V_125C: every driver annotated but 516 without a wire (452 no_load, 64 pad_pin), first adc_a_clk, adc_a_data[0], adc_a_data[10]
     PASS lef: cortez_dpp.lef: the same 64 signal pins as the netlist
     PASS liberty: cortez_dpp_slow.lib: the same 64 signal pins as the netlist
     PASS sdc: cortez_dpp_func.sdc: read without a warning, clocks adc_a_clk, adc_b_clk, cmd_clk, core_clk, out_clk
     VIEWS CHECK cortez_dpp PASS
 
-The typical and fast corners give the same link and annotation lines, and shift, capture and bist read without a warning. The partition links 7,419 instances and 7,405 nets (7,305 more instances with supply pins alone), its one chain lists 1,011 flops, and 91 drivers have no wire (``test_mode``, which has no load, and 90 clock tree dummy loads).
+The typical and fast corners give the same link and annotation lines, and shift, capture and bist read without a warning. The partition links 7,500 instances (81 of them its input diodes) and 7,405 nets (7,252 more instances with supply pins alone), its one chain lists 1,011 flops, and 91 drivers have no wire (``test_mode``, which has no load, and 90 clock tree dummy loads).
 
-Each corner's Liberty is written in a session of its own. With several corners loaded, ``write_timing_model`` gives the fast view the slow corner's clock-to-output. In the clean-checkout run's partition views, the first entry of the ``dead`` output's rise delay table reads 1.665 ns (slow), 1.041 ns (typical) and 0.693 ns (fast), so the fast view carries its own corner's delays.
+Each corner's Liberty is written in a session of its own. With several corners loaded, ``write_timing_model`` gives the fast view the slow corner's clock-to-output. In the partition views of release 1.0, the first entry of the ``dead`` output's rise delay table reads 1.650 ns (slow), 1.034 ns (typical) and 0.690 ns (fast), so the fast view carries its own corner's delays.
 
 Two rules let a driver go without parasitics, and the check names them. A net that reaches no input pin and no output port has no wire (unread inputs, the unused ``slow_write_valid`` of channels 1 and 3, the tree's dummy loads). A net that joins a chip port to its pad cell's pad pin has none either, because the port's pin lies on the pad pin under the bond pad. Every other unannotated or partly annotated driver fails, and so does any warning while a view is read.
 
@@ -60,7 +60,7 @@ Findings
 
 These came from the first runs of the targets in a working build, where the chip's views were written from its base routed database (no seal ring, no fill), before the ECO database existed.
 
-- The first chip read-back failed with 2,002 warnings of the form ``instance u_dwell/_7148_:A2 not found``. The views then used sign-off's own name form, plain slashes with ``*DIVIDER |``, which serves sessions that read the database. A Verilog reader, however, stores a flat name's slash escaped (``u_dwell\/_7148_``). The netlist session now escapes every slash within a name in its copy of the database, so the SPEF keeps the ``/`` divider and names objects as a Verilog reader does. Standalone OpenSTA reads the chip's netlist and SPEF with no warning and reports the same 541 unannotated drivers.
+- The first chip read-back failed with 2,002 warnings of the form ``instance u_dwell/_7148_:A2 not found``. The views then used sign-off's own name form, plain slashes with ``*DIVIDER |``, which serves sessions that read the database. A Verilog reader, however, stores a flat name's slash escaped (``u_dwell\/_7148_``). The netlist session now escapes every slash within a name in its copy of the database, so the SPEF keeps the ``/`` divider and names objects as a Verilog reader does. Standalone OpenSTA reads the chip's netlist and SPEF with no warning and reported the same number of unannotated drivers as the check (541 on that database).
 - ``write_timing_model`` wrote the chip's ``out_clk`` with itself as the related pin and negative delays, because the functional SDC generates ``out_clk`` on that port. ``abstract.tcl`` now deletes a clock generated on an output port before the model is written, so ``out_clk`` gets its arc from ``core_clk`` (6.59 to 9.49 ns rise into 2 to 30 pF at the slow corner). The partition has no such clock, and ``make channel-abstract``'s files come out byte for byte as before.
 - The cut resistances from the technology LEF do not change the extraction. The nominal SPEF equals the flow's ``6_final.spef``, because the platform's ``rcx_patterns.rules`` is the same file as the kit's ``IHP_rcx_patterns.rules``. The partition's typical Liberty is therefore the same as ``channel-abstract``'s. With the capacitance scaling, the slow view's table values lie between 35 ps below and 98 ps above that view's, and the fast view's between 37 ps below and 11 ps above.
 
