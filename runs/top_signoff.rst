@@ -1,5 +1,52 @@
-Clean-checkout sign-off
-=======================
+Clean-checkout sign-off runs
+============================
+
+Each run is one ``make signoff`` from a fresh clone, with build/ a link to an empty folder under /var/cache, the partition's flow on 4 threads and the chip's on 8.
+
+Run 3: release 1.0, commit 4892a9a, ECO again at 9ddfb84
+--------------------------------------------------------
+
+``make signoff`` from a clean clone of 4892a9a built the partition (to GDS in 9 minutes, then SIGNOFF PASS with 28 checks, setup +1.028 ns, hold +0.055 ns, exactly as in run 2) and the chip's base to its routed database. Its first ECO pass reproduced run 2's figures to the picosecond (routed setup -1.013 ns; after repair setup +0.441 ns, hold +0.153 / +0.051 ns). The same ECO on run 2's base on 4 threads, finished first, passed sign-off's slack (setup +0.411 ns, hold +0.093 ns) but not electrical: one readout FIFO pin, ``A_DIN[45]``, had 0.85 ns of slew against 0.60 ns, in every mode. Its tie cell stood 620 um from the pin, because an antenna diode on the net had made the ECO count two loads and leave the tie in place. The run was stopped in its second ECO pass, the ECO fixed (commit 9ddfb84: diodes are not counted as loads), and ``make signoff-eco`` at 9ddfb84 reran the three ECO passes from the same base and every later step of ``make signoff`` in the same build. The partition's sign-off was run again there with ``--record`` for runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (started, UTC)
+     - Result
+   * - ``make signoff`` at 4892a9a: partition to GDS and its views (16:45)
+     - 9 min
+   * - partition sign-off, beside the chip's flow (16:54)
+     - SIGNOFF PASS, 28 checks, setup +1.028 ns, hold +0.055 ns, power 9.35 mW
+   * - chip synthesis to routed base (16:54)
+     - 46 min; routed setup -1.013 ns before the ECO
+   * - partition ``signoff run --release`` (17:38)
+     - SIGNOFF PASS, 29 checks, 7 min
+   * - ``make signoff-eco`` at 9ddfb84: three ECO passes (18:34)
+     - 48 min; 153 tie cells moved to their SRAM pins in the first pass; the third pass left setup +0.466 ns, hold +0.291 / +0.100 ns by its own timing
+   * - seal ring and fill (19:22)
+     - 6 min
+   * - chip sign-off, -j 8, with the antenna check beside it (19:28)
+     - SIGNOFF PASS, 30 checks, setup +0.382 ns, hold +0.080 ns, power 82.2 mW; ANTENNA STRICT PASS, no gate over 200 (798 s)
+   * - own checks (19:53)
+     - flat timing, clock tree (insertion 2.843 ns, skew 0.424 ns), utilization 57.2%, grid current (summed drop 0.600% VDD, 0.520% VSS): all pass
+   * - netlist simulations (19:55)
+     - scan shift (1,011 in the partition; 2,629 / 2,629 / 2,629 / 2,628 flops at the chip), capture (84,120 bits equal), BIST (21,428 cycles), reset: all pass
+   * - views and read-back, pin list (20:06, 20:09)
+     - VIEWS CHECK PASS at both levels (``runs/views.rst``), PIN LIST PASS; ``make signoff-eco`` ended at 20:09 with every step passed, 95 min
+   * - chip ``signoff run --release`` (19:54, beside the own checks)
+     - SIGNOFF PASS, 31 checks (record: 17 figures within their tolerance of runs/signoff.csv), 26 min on 8 threads
+
+The partition's sign-off was run again with ``--record`` after the ECO (SIGNOFF PASS, 28 checks, the same figures), so runs/signoff.csv holds both levels' figures from this build. Sign-off's worst chip setup path is the output link (``u_link/out_data_core[0]`` to ``out_data[0]``, +0.382 ns slow), the worst register path +0.456 ns; functional hold is +0.100 ns at the fast corner, and the worst hold, +0.080 ns, is in shift and capture at the fast corner. Shift and capture: setup +4.766 ns (slow), hold +0.080 ns (fast); bist as func. The worst port skew is 0.72 ns (limit 1.2 ns). Electrical passed with every item, ``A_DIN[45]`` of the readout FIFO included.
+
+The layout picture ``cortez_dpp_routed.png`` is of this build's ECO database.
+
+Run 2: commit a905766, stopped in the ECO
+-----------------------------------------
+
+The partition, now with a diode beside every gate behind an input pin (81), routed with no violation and signed off (SIGNOFF PASS, 28 checks, setup +1.028 ns, hold +0.055 ns, cell area 129,115 um\ :sup:`2`). The chip's base flow ran from synthesis to its routed database and GDS in 40 minutes. The first ECO pass stopped after its detailed routing: check_antennas found 25 nets, repair_antennas inserted 41 diodes, and the next detailed routing refused the guides as congested (DRT-0352), because the repair's global reroute had not been allowed congestion, as the ECO's own global route is. Commit 4892a9a gives the repair ``-allow_congestion``. The same base with that commit, rerun from the ECO on 4 threads beside run 3, passed the point and went on.
+
+Run 1: commit 9a83202
+---------------------
 
 One ``make signoff`` from a clean clone of commit 9a83202, with build/ a link to an empty folder under /var/cache, the partition's flow on 4 threads and the chip's on 8. It ended with SIGNOFF PASS at both levels and every own script passing, in 144 minutes.
 
@@ -23,10 +70,10 @@ One ``make signoff`` from a clean clone of commit 9a83202, with build/ a link to
    * - views and read-back (12:26), pin list (12:28)
      - VIEWS CHECK PASS at both levels, PIN LIST PASS
 
-Both sign-off runs recorded their figures in runs/signoff.csv. A release run of the partition (``signoff run --release``) on the same checkout passed; the chip's release run has not been made.
+Both sign-off runs recorded their figures in runs/signoff.csv (since replaced by those of the release run). ``signoff run --release`` then passed at both levels on the same build: the partition's in the session of the run, the chip's later, with 31 checks in 26 minutes on 8 threads. The kit's antenna deck with each diode counted from its own layer, run afterwards on this build's chip GDS, found seven gates behind partition inputs at ratios of 238 to 756 (``runs/antenna_strict.rst``), so this build was not released.
 
-Before and after
-----------------
+Before and after (run 1)
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -47,8 +94,8 @@ Before and after
      - setup -0.050 ns, hold -0.197 ns
      - pass
 
-Timers
-------
+Timers (run 1)
+~~~~~~~~~~~~~~
 
 The ECO, sign-off and the flat-timing script read the same design differently, so we first reported the same paths in all of them on the rebuilt run B.
 
@@ -65,16 +112,15 @@ The first net's total in the ECO's SPEF files was 0.0908 pF (slow) and 0.0637 pF
 
 **Flat timing against sign-off.** The flat-timing script read the kit's later standard-cell Liberty, whose input pins carry a capacitance range, where the flow and sign-off read the platform's. With the platform's files, top-only paths agree with sign-off within 1.5 ps (``runs/flat_timing.rst``).
 
-Repairs by class
-----------------
+Repairs by class (run 1)
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Hold at SRAM data pins: the ECO repairs hold again after each slew repair, up to three rounds, so that the last repair keeps hold, and later passes see the routed result.
 - Electrical: the ECO gives repair_design the Liberty fanout limit of 8 (``set_max_fanout``), and upsizes a sg13g2_buf_1 or buf_2 driving an SRAM pin at 0.45 ns of slew or more to sg13g2_buf_4 ahead of hold repair. The BIST data net of ``u_hist0/u_bank1`` was driven by a sg13g2_buf_1 about 300 um from the pins.
 - DRC: the fill of 973f9a3 passed the whole run.
 
-What was not done
------------------
+What was not done (run 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Delay cells placed near the launching register instead of at the SRAM pin edge were not written; hold repair places its cells.
-- The chip's ``signoff run --release`` was not run.
 - The ECO's pass count is fixed at three. On the rebuilt run B the third pass changed 326 nets.

@@ -6,26 +6,27 @@ Cortez-DPP is a four-channel digital pulse processor for energy-dispersive X-ray
 
 The specification is in `doc/plan.rst` (processing, architecture, budgets and floorplan) and `doc/interface.rst` (pins, packets and registers), with the design review in `doc/design_review.rst`.
 
-## Status
+## Release 1.0
 
-Both levels are signed off: one `make signoff` from a clean checkout of commit 9a83202 ended with SIGNOFF PASS for `dpp_channel` and `cortez_dpp`, and every own check, netlist simulation, view read-back and the pin list check passed (`runs/top_signoff.rst`, figures in `runs/signoff.csv`). A release run of the partition passed; the chip's release run (`signoff run --release`) has not been made yet, so release 1.0 is not declared. The RTL is frozen (see `doc/plan.rst`, RTL freeze). Hand-off documents: `doc/integration.rst`, `doc/test_procedures.rst`, `doc/pin_list.rst`.
+Release 1.0 is the design of commit 9ddfb84. Its build began as one `make signoff` from a clean checkout of 4892a9a (partition, its sign-off and the chip's routed base); that run was stopped in the chip's ECO, whose repair then changed (9ddfb84 changes only the ECO script and adds `make signoff-eco`), and `make signoff-eco` at 9ddfb84 reran the three ECO passes and every later step in the same build (55 min to the routed base, then 95 min for `make signoff-eco`, `runs/top_signoff.rst`). It ended with SIGNOFF PASS for `dpp_channel` and `cortez_dpp`, and every own check, netlist simulation, view read-back, the pin list check and the antenna check with each diode counted from its own layer passed. `signoff run --release` then passed at both levels on that build (partition 29 checks in 7 min, chip 31 checks in 26 min). A single `make signoff` of 9ddfb84 from a clean checkout has not been run. Every figure below comes from that build; `runs/signoff.csv` holds sign-off's recorded figures. Later commits change only records and documents. Hand-off: `doc/integration.rst`, `doc/test_procedures.rst`, `doc/pin_list.rst`, and the views of `make views`.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Check |
 |---|---|---|---|
 | Throughput, `bench_cycles_per_sample` | at most 2.0 | 2.00 | sign-off bench, both levels |
-| Partition setup / hold slack | at least 0 | +1.043 ns / +0.056 ns | clean-checkout run |
-| Chip setup / hold slack, every mode and corner | at least 0 | +0.228 ns / +0.082 ns | clean-checkout run |
-| Clock insertion / skew over both levels | 3.5 ns / 0.7 ns | 2.876 ns / 0.450 ns | `make clock-tree`, clean-checkout run |
-| IR drop, chip with the partition's | 2.0% (3% summed) | 0.604% VDD, 0.529% VSS summed | `make grid-current`, clean-checkout run |
-| DRC, LVS, antennas, both levels | clean | clean | clean-checkout run |
-| Chip utilization | 53% planned | 57.3% routed | `make utilization` |
+| Partition setup / hold slack | at least 0 | +1.028 ns / +0.055 ns | sign-off slack |
+| Chip setup / hold slack, every mode and corner | at least 0 | +0.382 ns / +0.080 ns | sign-off slack |
+| Clock insertion / skew over both levels | 3.5 ns / 0.7 ns | 2.843 ns / 0.424 ns | `make clock-tree` |
+| IR drop, chip with the partition's | 2.0% (3% summed) | 0.600% VDD, 0.520% VSS summed | `make grid-current` |
+| DRC, LVS, antennas, both levels | clean | clean | sign-off |
+| Antenna ratio, each diode from its own layer | 200 (220 allowed) | no gate over 200 | `make antenna-strict` |
+| Chip utilization | 53% planned | 57.2% routed | `make utilization` |
 | Coverage at the top, lines / branches | 90% | 98.7% / 96.9% | sign-off coverage |
 | BIST length | under 50,000 cycles | 21,428 from reset on the routed netlist (20,504 for the run itself) | `make sim-bist` |
 | Scan chains | four, balanced | 2,629 / 2,629 / 2,629 / 2,628 flops | `make sim-scan-chip` |
-| Power on the workload | | chip 82.5 mW with the four partitions (9.35 mW each) | sign-off power |
+| Power on the workload | | chip 82.2 mW with the four partitions (9.35 mW each) | sign-off power |
 | Die | from the pad count and 53% | 3,050 x 2,600 um | `doc/plan.rst` |
 
-The pending list `signoff/pending` is empty.
+The pending list `signoff/pending` is empty. Open: pattern generation has not been run, so the chip has no fault coverage figure; hold at the SRAM data pins is met by delay cells at the pins' edge rather than near the launching registers; figures at the fast corner through an SRAM rest on the kit's -55 C view (estimates). The RTL is frozen (see `doc/plan.rst`, RTL freeze).
 
 ## Building and testing
 
@@ -37,10 +38,12 @@ The project needs the machine's EDA tools on the path: `signoff` (the project's 
 | `make model` | the Murphi models of the bank handshake and the read-modify-write pipeline (needs the `rumur` package) |
 | `make channel-final`, `make channel-abstract` | the partition to GDS, and its LEF and Liberty views, one corner per session |
 | `make top-place`, `make top-final`, `make top-eco`, `make top-gds` | the chip through placement, to the routed database, through the post-route ECO, and to the GDS with seal ring and fill |
-| `make signoff` | both levels to GDS (the chip through its three ECO passes), the whole sign-off run at both levels with `--record`, the own checks, the netlist simulations, the hand-off views and the pin list check (144 min) |
+| `make signoff` | both levels to GDS (the chip through its three ECO passes), the whole sign-off run at both levels with `--record`, the own checks, the netlist simulations, the hand-off views, the pin list check and the antenna check (144 min for commit 9a83202) |
+| `make signoff-eco` | the three ECO passes again from the chip's routed base, and every later step of `make signoff` |
 | `make views`, `make views-check` | hand-off views of both levels in build/views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC per mode, scan chain order) and their read-back |
 | `make pin-list`, `make pin-list-check` | `doc/pin_list.rst` from the routed chip, and its check against the interface document |
-| `make own-checks`, `make own-checks-bad` | flat timing across both levels, clock insertion and skew over both levels, chip utilization, grid current density and summed drop, and their bad-input cases |
+| `make own-checks`, `make own-checks-bad` | flat timing across both levels, clock insertion and skew over both levels, chip utilization, grid current density and summed drop, and their bad-input cases (with the antenna check's) |
+| `make antenna-strict` | the kit's antenna deck with each diode counted only from the layer that joins it, on the chip's GDS |
 | `make netlist-sims`, `make netlist-sims-bad` | scan shift, scan capture, BIST and the four-state reset check on the routed netlists, and their planted faults |
 | `python3 model/gen_cases.py` | regenerates `tests/cases` from the reference model |
 
