@@ -299,8 +299,8 @@ Registers are 16 bits wide. Addresses ``0x00`` to ``0x3f`` are the chip's own; `
    * - ``0x00``
      - ``ID``
      - R
-     - ``0xcd01``
-     - chip identifier
+     - ``0xcd02``
+     - chip identifier; the low byte is the revision (``0xcd01`` in release 1.0)
    * - ``0x01``
      - ``CONTROL``
      - RW
@@ -356,6 +356,11 @@ Registers are 16 bits wide. Addresses ``0x00`` to ``0x3f`` are the chip's own; `
      - R
      - 0
      - samples dropped at the port B FIFO, saturating
+   * - ``0x0c``
+     - ``BIST_FLAGS``
+     - R
+     - 0
+     - revision 2: error flags of the BIST run, one bit for each macro (see Memory BIST); an unused address reading 0 in release 1.0
    * - ``0x10 + 4c``
      - ``GAIN[c]``
      - RW
@@ -478,7 +483,7 @@ Where requests meet
    * - read response and pixel packet ready together
      - the response goes first, at the next sequence boundary
    * - ``bist_start`` while ``run`` is set
-     - ignored
+     - no run; release 1.0 keeps the previous result on the pins, revision 2 clears it
    * - ``bist_start`` while ``run`` is clear and the readout is busy
      - held until the event pipeline has drained, every bank is free and the header queue, readout FIFO and transmitter are empty; dropped if ``run`` is set first
    * - setting ``run`` during BIST or the clear
@@ -525,6 +530,51 @@ Memory BIST
 -----------
 
 A rising edge on ``bist_start`` while ``run`` is clear starts a BIST run once the readout is idle (see Where requests meet). The run tests all ten SRAMs at once with March C- over a solid and a checkerboard background through the macros' BIST ports, and takes about 20,500 core cycles, then clears the spectra (1,024 cycles). ``bist_pass`` and ``bist_fail`` are low during the run and from reset. At the end of the run, at most 22,000 cycles after it starts, exactly one of them goes high and stays high until the next run or reset. ``STATUS`` shows the same result. After a BIST run the channels restart, because the delay SRAM has been overwritten.
+
+Revision 2 changes when the result clears and adds the flags of each macro. Release 1.0 behaves as described in the rest of this section except where the two revisions are compared.
+
+Result and requests
+~~~~~~~~~~~~~~~~~~~
+
+The controller takes a rising edge of the synchronized ``bist_start`` only while it is idle, that is with no request waiting and no run in progress. Edges at other times change nothing in either revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge seen while idle
+     - Release 1.0
+     - Revision 2
+   * - ``run`` clear
+     - request accepted and waiting (``STATUS`` bit 5); the pins keep the previous result until the run starts
+     - request accepted and waiting; ``bist_pass``, ``bist_fail`` and ``STATUS`` bits 1 and 2 clear one core cycle after the edge is seen
+   * - ``run`` set
+     - request ignored; the pins keep the previous result
+     - request ignored; the pins and ``STATUS`` bits 1 and 2 clear as above
+
+A waiting request is dropped when ``run`` is set before its run starts. It starts once the event pipeline has drained, every bank is free, the header queue, readout FIFO and transmitter are empty, and no clear of the spectra is running. ``bist_busy`` (``STATUS`` bit 0) is set from the start of the run until its result.
+
+In revision 2 the pins read 0 0 from the cycle after the edge is seen until the run that the edge started has ended. Both pins low 22,000 cycles after an edge therefore always mean that there is no result for that request yet: it waits, it was dropped by ``run``, or it was ignored because ``run`` was set. A request that meets a waiting or running request is ignored without a trace, so before repeating a request the host or tester reads ``STATUS`` and repeats only when bits 0 and 5 are both clear. ``rst_n`` clears the pins in both revisions.
+
+Flags of each macro
+~~~~~~~~~~~~~~~~~~~
+
+Revision 2 adds the read-only register ``BIST_FLAGS`` at ``0x0c``. Each of the ten collars has a sticky error flag that a read mismatch sets and the start of the next run clears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Macro
+   * - ``2d + b`` (0 to 7)
+     - spectra bank ``b`` of detector ``d`` (``u_hist<d>/u_bank<b>``)
+   * - 8
+     - delay SRAM (``u_slow``)
+   * - 9
+     - readout FIFO (``u_readout``)
+   * - 15 to 10
+     - 0
+
+The register never shows a flag of an earlier run. While the controller holds the macros in BIST mode, from the two idle cycles before the first March operation to the two after the last, it shows the live flags. After a run that failed it holds that run's flags, at least one of them set, until the next edge seen while idle or ``rst_n``. At all other times it reads 0: after reset, after a passing run, while a request waits, after a dropped or ignored request, in the eight cycles from the start of a run to BIST mode (the collars clear two cycles after the start), and in the eight cycles from the end of BIST mode to the result.
 
 Test mode
 ---------

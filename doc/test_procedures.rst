@@ -46,6 +46,8 @@ Procedure
 
 For a second run, ``bist_start`` goes low for at least 20 ns and rises again. A reset is not needed between runs.
 
+Before repeating a request that gave 0 0 in step 5, the tester reads ``STATUS`` over the command link and repeats only when bits 0 (busy) and 5 (request waiting) are both clear. A request that meets a waiting or running request is ignored, so a repeat without this read can end in the result of the run that began before it. In revision 2 a result is then always that request's own, because the edge of every request seen while idle clears the pins (see Result).
+
 Request rules
 ~~~~~~~~~~~~~
 
@@ -111,9 +113,13 @@ Result
      - 1
      - 1, 0, 0
 
-The result holds until the next run starts or ``rst_n`` falls. Note that a new request clears the pins only when its run starts, so the old result stays visible while the request waits. Both pins low 22,000 cycles after the edge mean that no run has taken place, because ``run`` was set, the edge was not seen, or the request still waits for the readout (``STATUS`` bit 5). Both pins high never occurs. The pins are driven from the controller's registers and settle within 10 ns of the registers' clock edge into 10 pF.
+In release 1.0 the result holds until the next run starts or ``rst_n`` falls. A new request clears the pins only when its run starts, so the old result stays visible while the request waits, after it is dropped because ``run`` was set, and after an edge ignored because ``run`` was already set. A tester that reads the pins 22,000 cycles after its edge can then take the previous run's pass for its own.
+
+In revision 2 every edge that the controller sees while idle clears both pins and ``STATUS`` bits 1 and 2 in the next cycle, with ``run`` set or not, and the pins stay 0 0 until the run that the edge started has ended. Both pins low 22,000 cycles after the edge then always mean that the request has no result: ``run`` was set, the request still waits for the readout (``STATUS`` bit 5), or the edge met a waiting or running request and was ignored. Both pins high never occurs in either revision. The pins are driven from the controller's registers and settle within 10 ns of the registers' clock edge into 10 pF.
 
 ``STATUS`` (address ``0x03``) can also be read over the command link during and after a run. Its BIST bits are busy (bit 0), pass (bit 1), fail (bit 2), clearing (bit 3) and request waiting (bit 5).
+
+In revision 2, ``BIST_FLAGS`` (address ``0x0c``) says which macro failed. After a failing run it holds one bit for each macro whose collar saw a mismatch: bit ``2d + b`` for spectra bank ``b`` of detector ``d``, bit 8 for the delay SRAM and bit 9 for the readout FIFO. It reads 0 after a passing run and whenever no result is shown, so a flag is always one of the run whose result the pins show. ``ID`` reads ``0xcd02`` in revision 2 and ``0xcd01`` in release 1.0, so the tester can tell them apart.
 
 What the run covers
 ~~~~~~~~~~~~~~~~~~~
@@ -153,7 +159,7 @@ All ten macros take part at once:
 
 A 256-word macro is enabled only while the broadcast address is below 256, so it sees every element over its own words and stays idle for the rest of each element.
 
-Every cell is written and read with both values in both address orders, and the comparison covers every data bit and the read data path to the collar's register. The run does not reach the functional address, data and control pins of the macros or the wiring to them, which the macro deselects while ``A_BIST_EN`` is high, nor the bit-mask inputs, which are tied high. The pins report the OR of the ten flags, so a failure does not say which macro failed.
+Every cell is written and read with both values in both address orders, and the comparison covers every data bit and the read data path to the collar's register. The run does not reach the functional address, data and control pins of the macros or the wiring to them, which the macro deselects while ``A_BIST_EN`` is high, nor the bit-mask inputs, which are tied high. The pins report the OR of the ten flags. In release 1.0 a failure therefore does not say which macro failed; revision 2 shows each flag in ``BIST_FLAGS``.
 
 State after a run
 ~~~~~~~~~~~~~~~~~
