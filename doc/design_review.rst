@@ -128,3 +128,48 @@ Second review
      - serious
      - A BIST request is held until ``run`` is clear, the event pipeline has drained, every bank is free and the header queue, FIFO and transmitter are empty.
      - bench ``bist``
+
+Revision 2 review
+-----------------
+
+Revision 2 (see Cortez-DPP interface, section Memory BIST) was reviewed in the same way before the patch was written, against release 1.0's RTL, its test cases, its ECO script and the frozen check. Revision 2's bench runs come from the patched copy of the tree (``make rev2-tree``, ``build/rev2``), where CI runs them with mutants and coverage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Run 1 passes, the host sets ``run`` and the tester raises ``bist_start``. The controller stays idle, the pins keep 1 0, and 22,000 cycles later the tester logs a pass for a run that never took place.
+     - serious
+     - Every edge seen while idle clears the pins and ``STATUS`` bits 1 and 2, with ``run`` set or not. Only with ``run`` clear does the request wait.
+     - bench ``bist_requests`` (``run`` set before the edge) and ``bist`` (``run`` set while the request waits, and a request held behind a low ``out_ready``), with the pins checked in every cycle from the edge; the netlist BIST simulation repeats the first case
+   * - R2
+     - Run 1 fails in one macro, and the next request waits behind a low ``out_ready`` and is then dropped by ``run``. The pins read 0 0 while a flags register would still show the old bit. After a pass it would read 0, which a host takes as all ten macros good, and the collars clear two cycles after the request is accepted.
+     - serious
+     - ``BIST_FLAGS`` never shows a flag of an earlier run: live flags while the macros are in BIST mode, the failing run's flags after it, 0 otherwise (the flags gated with ``bist_active`` or ``bist_fail``).
+     - bench ``bist`` and ``bist_requests``: reads after reset, in WAIT, after a drop, as a run starts, during the March and after a pass, all 0 since the sign-off bench plants no fault; ``make rev2-sim-bist-rtl`` and the netlist BIST simulation of revision 2: a fault in each of the ten macros in turn shows exactly its own bit, live and held, and bursts of reads as each run starts read 0
+   * - R3
+     - A patch of RTL and testbench alone leaves ID ``0xcd01`` and the old pin behaviour in the reference model, its cases and the netlist benches, so the register case, the BIST case and the four-state reset check fail, and the netlist script reads its benches from the unpatched tree.
+     - serious
+     - The patch covers the model, its generated cases, the netlist benches and their script, and revision 2's checks run from the patched copy.
+     - CI: revision 2's model tests, bench, mutants and coverage from the copy beside release 1.0's from the tree; revision 2's netlist simulations from the copy in ``make signoff``
+   * - R4
+     - Rerunning release 1.0's chip-wide repair on its database resizes and moves start cells and swaps clock buffers, so the frozen check fails and buffers on untouched nets break the ceiling on added cells.
+     - serious
+     - Only the patch's own nets are repaired, with every start cell and net dont_touch and every start cell locked through legalization. Release 1.0's clock, tie and link edits are not rerun.
+     - revision 2's sign-off: frozen check (ports, clock tree, placement, pins, pin order, outline) and the goals on cells moved and added
+   * - R5
+     - A retry after a 0 0 reading can land in a waiting or running request and be ignored, and the tester then reads the result of a run that began before its retry.
+     - minor
+     - The test procedure reads ``STATUS`` bits 0 and 5 before any retry.
+     - Cortez-DPP test procedures, section Memory BIST; bench ``bist``: a retry while a request waits and one during a run, each ignored
+   * - R6
+     - A new flop on the nearest clock leaf adds a sink, which the frozen clock-tree check counts, and a leaf of eight loads would break the fanout limit.
+     - minor
+     - The function needs no new flop as written; one that is needed joins a leaf with fewer than eight loads and is listed as an exception with its reason.
+     - the patch's synthesis adds no flop (``runs/rev2_eco.rst``); revision 2's frozen check and electrical check

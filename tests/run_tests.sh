@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Project test command: model tests, unit bench, sign-off bench, mutants and coverage at both
-# levels, the partition through global placement, early sign-off of both levels, the floorplan
-# check and the bad-input cases of the project's own checks.
+# levels and of revision 2, the partition through global placement, early sign-off of both
+# levels, the floorplan check and the bad-input cases of the project's own checks.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -38,6 +38,19 @@ step histogram_bank_unit tests/run_unit.sh
 # SIGN-OFF FUNCTION CHECKS
 step channel_bench signoff_only signoff/dpp_channel.toml lock,design,bench,mutants,coverage build/signoff/ci_channel
 step top_bench signoff_only signoff/cortez_dpp.toml lock,design,bench,mutants,coverage build/signoff/ci_top
+
+# REVISION 2
+# The patch applied to a copy of the tree, and revision 2's function checks and its BIST bench with
+# a fault in each macro run inside it.
+rev2_bench() {
+  make rev2-tree && (cd build/rev2 && signoff_only signoff/cortez_dpp_rev2.toml lock,design,bench,mutants,coverage build/signoff/ci_rev2)
+}
+step rev2_bench rev2_bench
+rev2_model() {
+  (cd build/rev2 && python3 -m pytest -q model/tests)
+}
+step rev2_model_tests rev2_model
+step rev2_bist_rtl make -C build/rev2 rev2-sim-bist-rtl
 
 # FLOW THROUGH GLOBAL PLACEMENT, EARLY SIGN-OFF, FLOORPLAN CHECK
 step flow make ci-flow NUM_CORES="$jobs"
