@@ -176,9 +176,10 @@ top-eco-3:
 # Revision 2 is a functional ECO on release 1.0. Release 1.0's sources stay as they are, and
 # eco/rev2.patch holds every change of revision 2: RTL, testbench, reference model and its cases,
 # netlist benches and their script. rev2-tree copies the tree into build/rev2, applies the patch
-# there and links the copy's build folder to release 1.0's partition, its sign-off run and its
-# chip database. Revision 2's synthesis, ECO, sign-off and own checks all run inside the copy,
-# with this Makefile.
+# there and links the copy's build folder to release 1.0's partition and chip database.
+# Revision 2's synthesis, ECO, sign-off and own checks all run inside the copy, with this
+# Makefile. The partition is signed off again there, since sign-off's levels check ties a
+# partition's run to the RTL beside it, and the patch changes the top's.
 REV2 := build/rev2
 REV2_RESULTS := $(call eco_results,rev2)
 REV2_SIGNOFF := build/signoff/cortez_dpp-rev2
@@ -195,7 +196,6 @@ rev2-tree:
 	patch -p1 -s -d $(REV2) < eco/rev2.patch
 	mkdir -p $(REV2)/build/flow $(REV2)/build/signoff
 	ln -sfn ../../../flow/dpp_channel $(REV2)/build/flow/dpp_channel
-	ln -sfn ../../../signoff/dpp_channel $(REV2)/build/signoff/dpp_channel
 	ln -sfn ../../flow/cortez_dpp/results/$(ORFS_PLATFORM)/cortez_dpp/eco $(REV2)/build/release
 
 # THE ECO
@@ -206,8 +206,10 @@ rev2-tree:
 rev2_session = $(call eco_orfs,rev2,build/release,run RUN_SCRIPT=flow/cortez_dpp/rev2/$(1).tcl \
 	RUN_LOG_NAME_STEM=$(2) REV2_START=$(abspath build/release) REV2_CONES=$(abspath $(REV2_RESULTS))/rev2_cones.txt $(3))
 
-.PHONY: rev2-eco rev2-cones rev2-patch rev2-route rev2-antenna rev2-reroute rev2-finish rev2-final
-rev2-eco: rev2-cones rev2-patch rev2-route rev2-antenna rev2-reroute rev2-finish rev2-final
+.PHONY: rev2-eco rev2-cones rev2-patch rev2-route rev2-extract rev2-repair rev2-route-repair
+.PHONY: rev2-antenna rev2-finish rev2-final
+rev2-eco: rev2-cones rev2-patch rev2-route rev2-extract rev2-repair rev2-route-repair rev2-antenna \
+	rev2-finish rev2-final
 
 rev2-cones:
 	mkdir -p $(REV2_RESULTS)
@@ -220,14 +222,25 @@ rev2-patch:
 rev2-route:
 	$(call rev2_session,route,6_rev2_2_route,REV2_INPUT=6_rev2_1_grt.odb REV2_OUTPUT=6_rev2_2_route.odb)
 
-rev2-antenna:
-	$(call rev2_session,antenna,6_rev2_3_antenna)
+rev2-extract:
+	$(call rev2_session,extract,6_rev2_3_extract)
 
-rev2-reroute:
-	$(call rev2_session,route,6_rev2_4_route,REV2_INPUT=6_rev2_3_antenna.odb REV2_OUTPUT=6_rev2_4_route.odb)
+rev2-repair:
+	$(call rev2_session,repair,6_rev2_3_repair)
+
+rev2-route-repair:
+	$(call rev2_session,route,6_rev2_4_route,REV2_INPUT=6_rev2_3_repair.odb REV2_OUTPUT=6_rev2_4_route.odb)
+
+# Two rounds of antenna diodes, since routing the diodes' nets again can leave a gate of another
+# net over the ratio; a round that finds none changes nothing.
+rev2-antenna:
+	$(call rev2_session,antenna,6_rev2_5_antenna,REV2_INPUT=6_rev2_4_route.odb REV2_OUTPUT=6_rev2_5_antenna.odb REV2_ROUND=1)
+	$(call rev2_session,route,6_rev2_6_route,REV2_INPUT=6_rev2_5_antenna.odb REV2_OUTPUT=6_rev2_6_route.odb)
+	$(call rev2_session,antenna,6_rev2_7_antenna,REV2_INPUT=6_rev2_6_route.odb REV2_OUTPUT=6_rev2_7_antenna.odb REV2_ROUND=2)
+	$(call rev2_session,route,6_rev2_8_route,REV2_INPUT=6_rev2_7_antenna.odb REV2_OUTPUT=6_rev2_8_route.odb)
 
 rev2-finish:
-	$(call rev2_session,finish,6_rev2_5_finish)
+	$(call rev2_session,finish,6_rev2_9_finish)
 
 rev2-final:
 	cp build/release/6_final.sdc $(REV2_RESULTS)/6_1_fill.sdc
@@ -579,9 +592,12 @@ signoff_chip = \
 # this run too, and is copied back.
 signoff_rev2 = \
 	stamp rev2-tree; $(MAKE) rev2-tree || status=1; rm -rf $(REV2)/build/flow/cortez_dpp $(REV2)/build/checks; \
+	stamp rev2-channel-signoff; ( cd $(REV2) && signoff run signoff/dpp_channel.toml -j $(NUM_CORES) \
+	  --out build/signoff/dpp_channel > build/signoff/dpp_channel.log 2>&1 ) & channel=$$!; \
 	stamp rev2-synth; $(rev2_make) top-synth || status=1; \
 	stamp rev2-eco; $(rev2_make) rev2-eco || status=1; \
 	stamp rev2-gds; $(rev2_make) top-gds || status=1; \
+	wait $$channel || status=1; stamp rev2-channel-signoff-ended; cat $(REV2)/build/signoff/dpp_channel.log; \
 	stamp rev2-antenna-strict; mkdir -p $(REV2)/build/checks; \
 	( $(rev2_make) antenna-strict > $(REV2)/build/checks/antenna_strict.log 2>&1 ) & antenna=$$!; \
 	stamp rev2-signoff; ( cd $(REV2) && signoff run signoff/cortez_dpp_rev2.toml -j $(TOP_NUM_CORES) --record \

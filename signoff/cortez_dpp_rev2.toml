@@ -24,16 +24,17 @@ keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "functional ECO of revision 2 on release 1.0; the start cells excepted drove only the changed registers' old cones and were removed once those registers took their new ones"
 
 # ECO GOALS
-# No start cell moves. The ceiling on added cells is the trial run's: 574 cells in the fan-in
-# cones of the twelve changed registers in the patched synthesis, and 24 buffers from the repair
-# of the patch's own nets, 598 in all.
+# No start cell moves. The ceiling on added cells is the trial run's (runs/rev2_eco.rst): 574
+# cells in the fan-in cones of the twelve changed registers in the patched synthesis, 3 cells
+# that keep leaf nets within the fanout limit, and 38 from the repair of the patch's own nets,
+# 615 in all. Antenna diodes and fill are physical cells, which the frozen check does not count.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 598
+max = 615
 
 # DECKS
 # The kit's extra rules take over an hour on this die and are left out, as at a release of a design

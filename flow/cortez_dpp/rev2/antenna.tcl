@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-read_db $::env(RESULTS_DIR)/6_rev2_2_route.odb
+read_db $::env(RESULTS_DIR)/$::env(REV2_INPUT)
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 # VIOLATIONS
 # Nets that the patch routed again can break the antenna ratio, the leaves of the read value
 # above all, which reach the arbiter's copy of the same settings.
-set report $::env(REPORTS_DIR)/6_rev2_3_antennas.log
+set report $::env(REPORTS_DIR)/[file rootname $::env(REV2_OUTPUT)]_antennas.log
 check_antennas -report_file $report
 set violations {}
 set file [open $report]
@@ -22,30 +22,40 @@ while {[gets $file line] >= 0} {
 close $file
 utl::info FLW 541 "[dict size $violations] gates over the antenna ratio."
 if {![dict size $violations]} {
-  write_db $::env(RESULTS_DIR)/6_rev2_3_antenna.odb
+  write_db $::env(RESULTS_DIR)/$::env(REV2_OUTPUT)
   exit
 }
 
 # DIODES
-# A diode beside each such gate, legalized with a site of padding on each side while every other
-# cell is locked. repair_antennas placed its diodes against the cells' pins, and the router then
-# found no access point at a clock buffer's output (DRT-1231); it also reuses names of diodes that
-# the patch removed.
+# A diode beside every gate on each net with a gate over the ratio, since routing the net again
+# moves the excess to another of its gates: with a diode at the failing gates alone, two gates of
+# the arbiter on offset[0] and offset[38] came out at 331 and 336. Each diode is legalized with a
+# site of padding on each side while every other cell is locked. repair_antennas placed its
+# diodes against the cells' pins, and the router then found no access point at a clock buffer's
+# output (DRT-1231); it also reuses names of diodes that the patch removed.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental -allow_congestion
 set diode [$db findMaster sg13g2_antennanp]
+set prefix [expr {$::env(REV2_ROUND) == 1 ? "rev2_antenna_" : "rev2_antenna$::env(REV2_ROUND)_"}]
 set diodes {}
 set nets {}
 dict for {pin_name net_name} $violations {
-  set iterm [$block findITerm $pin_name]
-  set box [$iterm getBBox]
-  set inst [odb::dbInst_create $block $diode rev2_antenna_[expr {[llength $diodes] + 1}]]
-  $inst setLocation [expr {([$box xMin] + [$box xMax] - [$diode getWidth]) / 2}] \
-    [expr {([$box yMin] + [$box yMax] - [$diode getHeight]) / 2}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect [$iterm getNet]
-  lappend diodes $inst
-  dict set nets [[$iterm getNet] getName] 1
+  dict set nets [[[$block findITerm $pin_name] getNet] getName] 1
+}
+dict for {net_name value} $nets {
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [$master isBlock] || [$master getName] eq "sg13g2_antennanp"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set inst [odb::dbInst_create $block $diode ${prefix}[expr {[llength $diodes] + 1}]]
+    $inst setLocation [expr {([$box xMin] + [$box xMax] - [$diode getWidth]) / 2}] \
+      [expr {([$box yMin] + [$box yMax] - [$diode getHeight]) / 2}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect [$iterm getNet]
+    lappend diodes $inst
+  }
 }
 global_connect
 
@@ -93,4 +103,4 @@ foreach net [$block getNets] {
 }
 utl::info FLW 544 "$trunk nets with a non-default rule to route again."
 global_route -end_incremental -allow_congestion
-write_db $::env(RESULTS_DIR)/6_rev2_3_antenna.odb
+write_db $::env(RESULTS_DIR)/$::env(REV2_OUTPUT)

@@ -13,12 +13,7 @@ proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    # Diodes may be renamed below, so they count by place.
-    set name [$inst getName]
-    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
-      set name diode
-    }
-    lappend pins [list $name [[$iterm getMTerm] getName] [$inst getLocation]]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation]]
   }
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getName]
@@ -58,6 +53,7 @@ proc new_name {name} {
 
 set roots {}
 set net_map {}
+set leaf_nets {}
 set cone_cells {}
 set file [open $::env(REV2_CONES)]
 while {[gets $file line] >= 0} {
@@ -93,6 +89,7 @@ while {[gets $file line] >= 0} {
           utl::info FLW 512 "Leaf $inst_name/$pin_name of the patch is [$driver getName] in the start database, by its net $name."
         }
         dict set net_map $name $net
+        dict set leaf_nets [$net getName] $net
       } elseif {$source eq "cell"} {
         dict set net_map $name [odb::dbNet_create $block [new_name $name]]
       } else {
@@ -200,36 +197,9 @@ foreach entry $removed {
 close $list
 utl::info FLW 516 "[llength $removed] start cells removed as dead."
 
-# DIODE NAMES
-# repair_antennas names a new diode ANTENNA_<n> after the count of those present, so the four
-# diodes that the patch removed with dead nets made it reuse a name, and it crashed in
-# setDiodeLoc. The highest-numbered diodes take the freed names.
-set numbers {}
-foreach inst [$block getInsts] {
-  if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
-    dict set numbers $number $inst
-  }
-}
-set count [dict size $numbers]
-set free {}
-for {set number 1} {$number <= $count} {incr number} {
-  if {![dict exists $numbers $number]} {
-    lappend free $number
-  }
-}
-foreach number [lsort -integer -decreasing [dict keys $numbers]] {
-  if {$number <= $count || ![llength $free]} {
-    break
-  }
-  [dict get $numbers $number] rename ANTENNA_[lindex $free 0]
-  dict set ::start_cells ANTENNA_[lindex $free 0] [dict get $::start_cells ANTENNA_$number]
-  dict unset ::start_cells ANTENNA_$number
-  set free [lrange $free 1 end]
-}
-
 # PLACEMENT
-# Each cone cell goes to the mean of the pins that it connects to, found by a few rounds in
-# which start pins stay where they are. The legalizer then moves the cone cells to free sites
+# Each cone cell goes to the weighted mean of the pins that it connects to, found by a few rounds
+# in which start pins stay where they are. The legalizer then moves the cone cells to free sites
 # while every start cell is locked.
 proc center_of {iterm} {
   set box [[$iterm getInst] getBBox]
@@ -262,10 +232,13 @@ for {set round 0} {$round < 30} {incr round} {
         if {[$other getInst] eq $inst} {
           continue
         }
+        # Start pins weigh 16 times, to keep the leaves' new branches short: at a weight of 4 the
+        # cone load of ballistic[19] took its extracted capacitance from 165 to 266 fF.
+        set weight [expr {[dict exists $cone_cells [[$other getInst] getName]] ? 1 : 16}]
         lassign [center_of $other] x y
-        incr sum_x $x
-        incr sum_y $y
-        incr count
+        incr sum_x [expr {$weight * $x}]
+        incr sum_y [expr {$weight * $y}]
+        incr count $weight
       }
     }
     if {$count} {
@@ -275,6 +248,114 @@ for {set round 0} {$round < 30} {incr round} {
     }
   }
 }
+
+# LEAF FANOUT
+# Sign-off counts every input on a net, antenna diodes included, against the fanout limit of 8,
+# and the repair may not split a start net, since its start loads are dont_touch (RSZ-3006). A
+# leaf net that the cone loads take over the limit feeds them through one buffer among them. Where
+# the start loads alone fill the limit (u_dwell/head[1] and u_link's kind register, at 8 each),
+# the cone loads take the leaf from the output of a start inverter or buffer on the net that has
+# room, through a new inverter or directly.
+set buffer_master [$db findMaster sg13g2_buf_2]
+set inverter_master [$db findMaster sg13g2_inv_1]
+set leaf_cells 0
+
+proc input_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc place_among {inst iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [center_of $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {$sum_x / [llength $iterms] - [$master getWidth] / 2}] \
+    [expr {$sum_y / [llength $iterms] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+proc add_cell {master path input} {
+  set block [ord::get_db_block]
+  set name ${path}rev2_leaf_[incr ::leaf_cells]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm A] connect $input
+  [$inst findITerm [expr {[$master getName] eq "sg13g2_inv_1" ? "Y" : "X"}]] connect $net
+  dict set ::cone_cells $name {}
+  return [list $inst $net]
+}
+
+proc move_loads {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+dict for {net_name net} $leaf_nets {
+  set driver NULL
+  set cone_loads {}
+  set start_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[dict exists $cone_cells [[$iterm getInst] getName]]} {
+      lappend cone_loads $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend start_loads $iterm
+    }
+  }
+  set fanout [expr {[llength $start_loads] + [llength $cone_loads] + [llength [$net getBTerms]]}]
+  if {$fanout <= 8} {
+    continue
+  }
+  set path [string range [[$driver getInst] getName] 0 [string last / [[$driver getInst] getName]]]
+  if {[llength $start_loads] + [llength [$net getBTerms]] < 8} {
+    lassign [add_cell $buffer_master $path $net] inst output
+    move_loads $cone_loads $output
+    place_among $inst $cone_loads
+    continue
+  }
+  set relief NULL
+  foreach iterm $start_loads {
+    set cell [[[$iterm getInst] getMaster] getName]
+    if {![regexp {^sg13g2_(inv|buf)_[0-9]+$} $cell -> kind]} {
+      continue
+    }
+    set output [[$iterm getInst] findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
+    if {[$output getNet] ne "NULL" && [input_count [$output getNet]] < 8} {
+      set relief [list $kind [$output getNet]]
+      break
+    }
+  }
+  if {$relief eq "NULL"} {
+    utl::error FLW 526 "Leaf net $net_name has [llength $start_loads] start loads and no start inverter or buffer with room for the cone's."
+  }
+  lassign $relief kind start_output
+  if {$kind eq "inv"} {
+    lassign [add_cell $inverter_master $path $start_output] inst output
+    move_loads $cone_loads $output
+    place_among $inst $cone_loads
+  } elseif {[input_count $start_output] + [llength $cone_loads] <= 8} {
+    move_loads $cone_loads $start_output
+  } else {
+    lassign [add_cell $buffer_master $path $start_output] inst output
+    move_loads $cone_loads $output
+    place_among $inst $cone_loads
+  }
+  utl::info FLW 527 "Leaf net $net_name is full: the cone reads it through the start $kind on [$start_output getName]."
+}
+utl::info FLW 525 "$leaf_cells cells added where leaf nets would break the fanout limit."
 
 global_connect
 
