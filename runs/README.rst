@@ -146,3 +146,13 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      - 0
      - 57.2% chip utilization; antenna ratios all under 200
      - ``top_signoff.rst``
+   * - revision 2: functional ECO on the build of release 1.0 (``make rev2-eco``, scripts of 9dacd06)
+     - ``cortez_dpp``
+     - GDS with seal ring and fill, whole sign-off, SIGNOFF PASS
+     - +0.295
+     - 0
+     - +0.080
+     - none
+     - 0
+     - 615 cells added, 317 removed, none moved; 57.3% chip utilization
+     - ``rev2_eco.rst``

@@ -28,18 +28,38 @@ Release 1.0 is the design of commit 9ddfb84. Its build began as one `make signof
 
 The pending list `signoff/pending` is empty. Open: pattern generation has not been run, so the chip has no fault coverage figure; hold at the SRAM data pins is met by delay cells at the pins' edge rather than near the launching registers; figures at the fast corner through an SRAM rest on the kit's -55 C view (estimates). The RTL is frozen (see `doc/plan.rst`, RTL freeze).
 
+## Revision 2
+
+Revision 2 is a functional ECO on release 1.0. It mends a test escape of the BIST result: in release 1.0 the result pins cleared only when a run started, so a second request that waited behind the readout, was dropped because `run` was set, or was ignored because `run` was already set, still showed the previous pass 22,000 cycles after its edge. In revision 2 every request seen while the controller is idle clears `bist_pass`, `bist_fail` and `STATUS` bits 1 and 2, a new register `BIST_FLAGS` (0x0c) shows which of the ten macros failed, and `ID` reads 0xcd02 (`doc/interface.rst`, Memory BIST; `doc/test_procedures.rst`). Release 1.0's sources stay as they are and `make signoff` still builds it. `eco/rev2.patch` holds every change of revision 2 (RTL, testbench, reference model and cases, netlist benches), applied by `make rev2-tree` to a copy in `build/rev2`, and the ECO (`flow/cortez_dpp/rev2`) copies the fan-in cones of the twelve changed registers from the patched synthesis into release 1.0's routed chip database, with no start cell moved or resized. Revision 2 has its own sign-off configuration, `signoff/cortez_dpp_rev2.toml`, with the same limits, a frozen table against release 1.0's database and goals on cells moved and added.
+
+On the build of release 1.0, revision 2 gave SIGNOFF PASS with 30 checks, and `signoff run --release` then passed with 31 checks, the record of `runs/signoff.csv` included (commit 9dacd06, development run of `runs/rev2_eco.rst`, 23 min). Every own check, netlist simulation, view read-back, the pin list check and the strict antenna check passed on it inside the copy. Not yet run: one uninterrupted `make signoff` from a clean checkout that builds release 1.0 and then revision 2, so release 1.1 is not declared.
+
+| Target | Limit | Revision 2 | Check |
+|---|---|---|---|
+| Chip setup / hold slack, every mode and corner | at least 0 | +0.295 ns / +0.080 ns | sign-off slack |
+| Start cells moved / cells added | 0 / 615, the trial run's | 0 / 615 (317 removed) | sign-off frozen and goals |
+| Ports, pins, pin order, outline, clock tree | unchanged | unchanged | sign-off frozen |
+| Equivalence with the patched synthesis | proved | proved | sign-off equiv |
+| Clock insertion / skew over both levels | 3.5 ns / 0.7 ns | 2.850 ns / 0.429 ns | `make clock-tree` in the copy |
+| IR drop, summed | 3% | 0.601% VDD, 0.520% VSS | `make grid-current` in the copy |
+| Antenna ratio, each diode from its own layer | 200 | no gate over 200 | `make antenna-strict` in the copy |
+| BIST flags | each macro's own bit | a fault in each of the ten macros shows exactly its bit | netlist BIST simulation |
+| Power on the workload | | 82.2 mW | sign-off power |
+
 ## Building and testing
 
 The project needs the machine's EDA tools on the path: `signoff` (the project's sign-off command), OpenROAD with its flow scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`. Only `signoff`'s verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model tests, the `histogram_bank` unit bench, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition through global placement, `signoff run --early` at both levels and the floorplan check with its bad-input case |
+| `make test` | the test command: model tests, the `histogram_bank` unit bench, `signoff run --only lock,design,bench,mutants,coverage` at both levels and for revision 2 from its copy, revision 2's model tests and RTL BIST bench, the partition through global placement, `signoff run --early` at both levels and the floorplan check with its bad-input case |
 | `make model` | the Murphi models of the bank handshake and the read-modify-write pipeline (needs the `rumur` package) |
 | `make channel-final`, `make channel-abstract` | the partition to GDS, and its LEF and Liberty views, one corner per session |
 | `make top-place`, `make top-final`, `make top-eco`, `make top-gds` | the chip through placement, to the routed database, through the post-route ECO, and to the GDS with seal ring and fill |
-| `make signoff` | both levels to GDS (the chip through its three ECO passes), the whole sign-off run at both levels with `--record`, the own checks, the netlist simulations, the hand-off views, the pin list check and the antenna check (144 min for commit 9a83202) |
+| `make signoff` | both levels to GDS (the chip through its three ECO passes), the whole sign-off run at both levels with `--record`, the own checks, the netlist simulations, the hand-off views, the pin list check and the antenna check (144 min for commit 9a83202), then revision 2 as `make signoff-rev2` does |
 | `make signoff-eco` | the three ECO passes again from the chip's routed base, and every later step of `make signoff` |
+| `make signoff-rev2` | revision 2 on an existing build of release 1.0: the patched copy, its synthesis, the ECO, the partition's and the chip's sign-off, own checks, netlist simulations, views and pin list inside the copy (also the last part of `make signoff`) |
+| `make rev2-tree`, `make -C build/rev2 rev2-eco` | the patched copy of the tree, and the ECO's stages run inside it |
 | `make views`, `make views-check` | hand-off views of both levels in build/views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC per mode, scan chain order) and their read-back |
 | `make pin-list`, `make pin-list-check` | `doc/pin_list.rst` from the routed chip, and its check against the interface document |
 | `make own-checks`, `make own-checks-bad` | flat timing across both levels, clock insertion and skew over both levels, chip utilization, grid current density and summed drop, and their bad-input cases (with the antenna check's) |
