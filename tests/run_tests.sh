@@ -40,12 +40,16 @@ step channel_bench signoff_only signoff/dpp_channel.toml lock,design,bench,mutan
 step top_bench signoff_only signoff/cortez_dpp.toml lock,design,bench,mutants,coverage build/signoff/ci_top
 
 # REVISION 2
-# The patch applied to a copy of the tree, and revision 2's function checks and its BIST bench with
-# a fault in each macro run inside it.
+# The patch applied to a copy of the tree, and revision 2's function checks at both levels and its
+# BIST bench with a fault in each macro run inside it.
 rev2_bench() {
   make rev2-tree && (cd build/rev2 && signoff_only signoff/cortez_dpp_rev2.toml lock,design,bench,mutants,coverage build/signoff/ci_rev2)
 }
 step rev2_bench rev2_bench
+rev2_channel_bench() {
+  (cd build/rev2 && signoff_only signoff/dpp_channel.toml lock,design,bench,mutants,coverage build/signoff/ci_rev2_channel)
+}
+step rev2_channel_bench rev2_channel_bench
 rev2_model() {
   (cd build/rev2 && python3 -m pytest -q model/tests)
 }
