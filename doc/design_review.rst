@@ -173,3 +173,69 @@ Revision 2 (see Cortez-DPP interface, section Memory BIST) was reviewed in the s
      - minor
      - The function needs no new flop as written; one that is needed joins a leaf with fewer than eight loads and is listed as an exception with its reason.
      - the patch's synthesis adds no flop (``runs/rev2_eco.rst``); revision 2's frozen check and electrical check
+
+Surviving mutants
+-----------------
+
+Sign-off's mutation check draws 30 mutants of the whole design and 20 of its control logic at each level, and the draw is fixed by the RTL. The table lists every mutant that a run left alive, with what the bench lacked or why no condition that the specification allows can show it at the pins. Release 1.0's bench stays as released, so its survivors stand there. Revision 2's patch extends two bench runs (``fast_adc`` and ``registers``), which the partition's check and the chip's check of revision 2 run from the patched copy in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 10 50
+
+   * - Level, mutant
+     - Change
+     - Release 1.0 / revision 2
+     - Test, or why it survives
+   * - chip 14
+     - ``u_hist0.u_collar0.check_q`` never reset
+     - survives / proved equivalent
+     - sign-off proves it equivalent in revision 2's run, and release 1.0's run left it standing; it has not been studied further
+   * - chip 19
+     - bit 0 of the command FIFO's synchronized read pointer stuck at 0
+     - survives / survives
+     - the write side then sees one entry more at most, which changes its full flag only with 7 of 8 entries unread. The read side pops an entry every core cycle and is never stalled, so the write side sees at most 3 (5 in test mode). Only the scan chains of the netlist observe the flop.
+   * - chip 27
+     - ``~test_mode`` stuck at 1 in the FIFO reset request of ``u_reset``
+     - survives / survives
+     - in test mode the synchronizer's output follows ``rst_n`` itself, so only its two internal flops see the request. ``test_mode`` is static in use (Cortez-DPP interface, section Test mode).
+   * - chip 29
+     - bit 28 of the ballistic correction's carry-save sum
+     - survives / caught
+     - ``fast_adc`` of revision 2 ends with three heavy events on channel 1 (energies 42,000 to 52,400, rise-time products 6,600 to 15,300) below the clamp (Cortez-DPP plan, section Event pipeline)
+   * - chip 92
+     - ``bist_busy`` guard condition stuck at 1
+     - survives / caught
+     - ``bist_requests`` of revision 2
+   * - chip 93
+     - ``u_channel1.u_fast.valid3`` never reset
+     - survives / survives
+     - ``valid3`` copies ``valid2``, which reset holds at 0, so it is 0 from the first clock edge of a reset. A reset shorter than one clock edge is outside the interface (section Resets).
+   * - chip 109
+     - ``!control_token`` inverted in ``span_done_after`` of ``u_channel0.u_slow``
+     - survives / survives
+     - the flag only ends refill together with the step ``2L + G``, which comes at least 13 samples after a restart, when the count of ``FAST_LENGTH`` samples is always complete. A shadow copy of the mutated flag over every bench run left refill unchanged in every cycle.
+   * - partition 2
+     - bit 1 of ``FAST_FLAT`` inverted in the ``FAST_RISE`` limit
+     - survives / caught
+     - ``registers`` of revision 2 writes ``FAST_RISE`` 4 with ``FAST_FLAT`` at 2, which the interface says is ignored (section Registers)
+   * - partition 6
+     - ``flat_length`` never reset
+     - survives / survives
+     - the register loads every clock, reset included, and ``rst_n`` is low for at least 200 ns with ``core_clk`` running (Cortez-DPP interface, section Resets)
+   * - partition 16
+     - ``token1`` dropped from ``token_busy`` of the fast shaper
+     - survives / caught
+     - ``registers`` of revision 2 reads channel 0's refill bit around ten ADC clock restarts, and the mutant clears it for one cycle after each (Cortez-DPP plan, sections Channel restart and Dead time)
+   * - partition 31
+     - ``control_valid && control_last`` stuck at 1 in ``update_now`` of the baseline
+     - survives / survives
+     - the flag is stored only on a push, which already needs both terms, and the entry's clock gate opens otherwise only while ``scan_enable`` is high, when the chain replaces the data. The mutant is equivalent in function.
+   * - partition 90
+     - ``guard`` of the slow shaper never set
+     - survives / survives
+     - **not tested.** The mutant emits a capture whose step was written in the 8 or so cycles before an L or G change, which the design drops (Cortez-DPP plan, section Peak capture and events). The interface does not fix the delay from the command pins to the register, so the reference model cannot predict such an event and leaves it out. A bench check over a sweep of change times is needed.
+   * - partition 103
+     - ``sample_valid`` stuck at 1 as the load condition of ``group_total``
+     - survives / survives
+     - the partition's ``sample_last`` is never high without ``sample_valid``, since both come from one register pair at the top, so the two load conditions agree in every cycle
