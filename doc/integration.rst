@@ -300,10 +300,11 @@ Its sources are release 1.0's with ``eco/rev2.patch`` applied. ``make rev2-tree`
 Known limitations
 -----------------
 
-Release 1.0 is signed off: SIGNOFF PASS and ``signoff run --release`` at both levels, with every own check passing (chip setup +0.382 ns, hold +0.080 ns, every mode and corner). Its build is not one uninterrupted ``make signoff``: the chip's ECO was rerun with ``make signoff-eco`` after a fix to the ECO script, on the same partition and routed base (``runs/top_signoff.rst``). Known limitations:
+Releases 1.0 and 1.1 (revision 2) are signed off: SIGNOFF PASS and ``signoff run --release`` for the partition, release 1.0's chip (setup +0.382 ns, hold +0.080 ns, every mode and corner) and revision 2 (setup +0.295 ns, hold +0.080 ns), with every own check passing, all from one uninterrupted ``make signoff`` of a clean checkout (``runs/top_signoff.rst``, run 4). Known limitations:
 
 - Figures at the fast corner that rest on the kit's fast SRAM view are at -55 C, not -40 C, and are estimates in that respect.
 - Hold at SRAM data pins is met by delay cells at the pins' edge, placed by the ECO's hold repair, not near the launching registers.
 - Sign-off's antenna check, like the kit's deck, lets a diode anywhere on a net cover all its gates. The project's own check, which counts each diode only from the layer that joins it, lists no gate over 200 in the chip's GDS (``make antenna-strict``, ``runs/antenna_strict.rst``). The partition puts its own diode beside every gate behind an input pin, since the chip's diodes for those nets stand outside the partition's halo.
 - No pattern generation has been run, so there is no fault coverage figure.
+- One mutant of the partition's control logic, the slow shaper's guard against captures written before an L or G change, has no test, and others cannot be seen at the pins (Design review, section Surviving mutants).
 - Power and IR drop are static, at the workload's typical-corner activity from a simulation without delays.

@@ -156,3 +156,13 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      - 0
      - 615 cells added, 317 removed, none moved; 57.3% chip utilization
      - ``rev2_eco.rst``
+   * - releases 1.0 and 1.1: one uninterrupted clean-checkout ``make signoff`` of b126278 (run 4)
+     - both
+     - both releases to GDS, whole sign-off and ``--release`` at both levels and for revision 2, SIGNOFF PASS
+     - +0.382 (1.0), +0.295 (1.1)
+     - 0
+     - +0.080
+     - none
+     - 0
+     - 57.2% (1.0), 57.3% (1.1) chip utilization; 615 cells added, 317 removed, none moved
+     - ``top_signoff.rst``, ``rev2_eco.rst``

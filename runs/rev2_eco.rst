@@ -1,7 +1,7 @@
 Revision 2: functional ECO on release 1.0
 =========================================
 
-Revision 2 changes the BIST result and adds ``BIST_FLAGS`` (Cortez-DPP interface, section Memory BIST). Its patch (``eco/rev2.patch``) is applied to a copy of the tree by ``make rev2-tree``, the patched top is synthesized there with the chip's own synthesis script, and the ECO (``make rev2-eco``, scripts in ``flow/cortez_dpp/rev2``) works on release 1.0's chip database after its post-route ECO. The partition, its GDS and its views are release 1.0's. This record covers the development runs on the build of release 1.0 (``runs/top_signoff.rst``, run 3), on 8 threads. The last of them gave the figures below.
+Revision 2 changes the BIST result and adds ``BIST_FLAGS`` (Cortez-DPP interface, section Memory BIST). Its patch (``eco/rev2.patch``) is applied to a copy of the tree by ``make rev2-tree``, the patched top is synthesized there with the chip's own synthesis script, and the ECO (``make rev2-eco``, scripts in ``flow/cortez_dpp/rev2``) works on release 1.0's chip database after its post-route ECO. The partition, its GDS and its views are release 1.0's. This record covers the development runs on the build of release 1.0 (``runs/top_signoff.rst``, run 3), on 8 threads, the last of which gave the figures below, and the release run (run 4), which gave them again.
 
 What the ECO does
 -----------------
@@ -78,6 +78,19 @@ The worst setup path moved from the link outputs to a dwell counter because the 
    ANTENNA STRICT PASS
 
 ``signoff run --release`` on the same build then passed with 31 checks in 23 minutes, its record of ``runs/signoff.csv`` (17 figures) included.
+
+Release run
+-----------
+
+Run 4 of ``runs/top_signoff.rst``, one uninterrupted ``make signoff`` of commit b126278 from a clean clone, built release 1.0 again and ran these stages on it. Every message of the ECO above came back with the same figures (574 cone cells, 321 start cells removed, 3 leaf-fanout cells, slack at the changed registers -0.720, +1.652, +1.318, +0.253 and +0.774 ns at the same stages, 101 diodes on 38 nets in the first antenna round, 0 gates over the ratio in the second), the ECO's stages took 21 minutes and seal ring and fill 5. Revision 2's sign-off gave SIGNOFF PASS with 30 checks and the same figures as the development run (setup +0.29466 ns, hold +0.079855 ns, 82.242 mW; 615 added, 317 removed, 0 moved, 1,976 nets rerouted), and every own check, netlist simulation, view read-back, the pin list and the strict antenna check passed in the copy. ``signoff run --release`` on that build passed with 31 checks in 25 minutes, frozen, goals and the record (17 figures) included.
+
+::
+
+   [INFO FLW-0515] 574 cone cells for 12 registers.
+   [INFO FLW-0516] 321 start cells removed as dead.
+   [INFO FLW-0561] Repaired on the extraction: max slack at the changed registers, slow corner, 0.774 ns.
+   [INFO FLW-0543] 101 diodes on 38 nets.
+   SIGNOFF PASS cortez_dpp-rev2: 30 passed; not applicable: lock, rebuilt, faults, record
 
 ::
 

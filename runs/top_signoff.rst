@@ -3,6 +3,53 @@ Clean-checkout sign-off runs
 
 Each run is one ``make signoff`` from a fresh clone, with build/ a link to an empty folder under /var/cache, the partition's flow on 4 threads and the chip's on 8.
 
+Run 4: releases 1.0 and 1.1, commit b126278
+-------------------------------------------
+
+One uninterrupted ``make signoff`` from a clean clone of b126278, with build/ a link to an empty folder under /var/cache and no other tree beside the clone, on 15 cores (partition flow on 4 threads, chip flow and sign-off on 8). It built release 1.0 from the sources and signed it off, then built revision 2 by its ECO on that build and signed it off. It ended with exit 0 after 3 h 01 min, and every step passed. Release 1.0's figures equal run 3's to the last digit that sign-off prints, and revision 2's equal those of its development run (``runs/rev2_eco.rst``). ``runs/signoff.csv`` as written by the run is byte for byte the committed file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (started, UTC)
+     - Result
+   * - partition to GDS and its views (05:56)
+     - 7 min
+   * - partition sign-off, beside the chip's flow (06:02)
+     - SIGNOFF PASS, 27 checks and the record, setup +1.028 ns, hold +0.055 ns, power 9.35 mW
+   * - chip synthesis to routed base (06:02)
+     - 35 min
+   * - three ECO passes (06:38), seal ring and fill (07:15)
+     - 37 min, 5 min
+   * - chip sign-off, -j 8, with the antenna check beside it (07:20)
+     - SIGNOFF PASS, 29 checks and the record, setup +0.382 ns, hold +0.080 ns, power 82.2 mW; ANTENNA STRICT PASS, no gate over 200
+   * - own checks (07:41)
+     - flat timing, clock tree (insertion 2.843 ns, skew 0.424 ns), utilization 57.2%, grid current (summed drop 0.600% VDD, 0.520% VSS): all pass
+   * - netlist simulations (07:42)
+     - scan shift (1,011 in the partition; 2,629 / 2,629 / 2,629 / 2,628 flops at the chip), capture (8,088 and 84,120 bits equal), BIST (21,428 cycles), reset: all pass
+   * - views and read-back, pin list (07:52, 07:54)
+     - VIEWS CHECK PASS at both levels, PIN LIST PASS
+   * - revision 2: patched copy, synthesis, ECO stages (07:54)
+     - 21 min; 574 cone cells, 321 start cells removed as dead, 3 cells for leaf fanout, 101 diodes on 38 nets in the first antenna round and none needed in the second
+   * - revision 2: seal ring and fill (08:15); partition signed off again in the copy (07:54)
+     - 5 min; SIGNOFF PASS, 28 checks, setup +1.028 ns, hold +0.055 ns
+   * - revision 2: sign-off, -j 8, with the antenna check beside it (08:20)
+     - SIGNOFF PASS, 30 checks and the record, setup +0.295 ns, hold +0.080 ns, power 82.2 mW; frozen: 615 cells added, 317 removed, none resized or moved, 1,976 nets rerouted; ANTENNA STRICT PASS
+   * - revision 2: own checks (08:40)
+     - flat timing, clock tree (insertion 2.850 ns, skew 0.429 ns), utilization 57.3%, grid current (summed drop 0.601% VDD, 0.520% VSS): all pass
+   * - revision 2: netlist simulations (08:41)
+     - scan shift and capture as release 1.0's; BIST: a fault in each of the ten macros gives ``bist_fail`` and exactly its own ``BIST_FLAGS`` bit, live and held, the fault-free run ``bist_pass`` after 21,429 cycles with ``BIST_FLAGS`` 0; reset with ``ID`` 0xcd02: all pass
+   * - revision 2: views and read-back, pin list (08:53, 08:56)
+     - VIEWS CHECK PASS at both levels, PIN LIST PASS; ``make signoff`` ended at 08:56 with exit 0
+   * - partition ``signoff run --release`` (06:17, beside the chip's flow)
+     - SIGNOFF PASS, 28 checks, 5 min
+   * - release 1.0 chip ``signoff run --release`` (07:50, beside the netlist simulations)
+     - SIGNOFF PASS, 30 checks (record: 17 of 17 figures within their tolerance), 30 min on 8 threads
+   * - revision 2 ``signoff run --release`` in the copy (08:42, beside its netlist simulations)
+     - SIGNOFF PASS, 31 checks (frozen, goals, and record: 17 of 17 figures within their tolerance), 25 min on 8 threads
+
+The lock check was not applicable in these runs, because the clone had no lock beside it. ``signoff run --only lock`` at the same commit from a tree beside the lock passed at both levels (2 of 2 items each). The worst paths are those of run 3 for release 1.0, and for revision 2 the dwell counter path ``u_dwell/blank_pipe[3]`` to ``live_time[91]`` (+0.295 ns, slow corner) with the output link next (+0.382 ns). The layout picture ``cortez_dpp_routed.png`` is of this run's revision 2 database.
+
 Run 3: release 1.0, commit 4892a9a, ECO again at 9ddfb84
 --------------------------------------------------------
 
@@ -37,8 +84,6 @@ Run 3: release 1.0, commit 4892a9a, ECO again at 9ddfb84
      - SIGNOFF PASS, 31 checks (record: 17 figures within their tolerance of runs/signoff.csv), 26 min on 8 threads
 
 The partition's sign-off was run again with ``--record`` after the ECO (SIGNOFF PASS, 28 checks, the same figures), so runs/signoff.csv holds both levels' figures from this build. Sign-off's worst chip setup path is the output link (``u_link/out_data_core[0]`` to ``out_data[0]``, +0.382 ns slow), the worst register path +0.456 ns; functional hold is +0.100 ns at the fast corner, and the worst hold, +0.080 ns, is in shift and capture at the fast corner. Shift and capture: setup +4.766 ns (slow), hold +0.080 ns (fast); bist as func. The worst port skew is 0.72 ns (limit 1.2 ns). Electrical passed with every item, ``A_DIN[45]`` of the readout FIFO included.
-
-The layout picture ``cortez_dpp_routed.png`` is of this build's ECO database.
 
 Run 2: commit a905766, stopped in the ECO
 -----------------------------------------

@@ -2,13 +2,45 @@
 
 Cortez-DPP is a four-channel digital pulse processor for energy-dispersive X-ray spectrum imaging on an SEM, built in IHP SG13G2 at 100 MHz. Two dual-channel 14-bit ADC ports at 50 MSPS feed four channel partitions (`dpp_channel`, hardened once and placed four times), which shape the pulses and measure their energy. One shared event pipeline bins the events into double-buffered spectra in eight SRAMs, and at every pixel advance the finished spectra leave zero-suppressed over a 16-bit DDR link. The host configures the chip through packets on a 4-bit DDR command link. The chip has 64 signal pads, 16 supply pads and ten SRAM macros.
 
-![cortez_dpp, routed](runs/cortez_dpp_routed.png)
+![cortez_dpp, release 1.1, routed](runs/cortez_dpp_routed.png)
 
 The specification is in `doc/plan.rst` (processing, architecture, budgets and floorplan) and `doc/interface.rst` (pins, packets and registers), with the design review in `doc/design_review.rst`.
 
+## Release 1.1 (revision 2)
+
+Release 1.1 is revision 2 of the chip, made by a functional ECO on release 1.0's routed database. Its design is that of commit b126278: release 1.0's sources with `eco/rev2.patch` applied. Both releases come from one uninterrupted `make signoff` of b126278 from a clean clone, with build/ a link to an empty folder under /var/cache and no other tree beside the clone, on 15 cores. It built release 1.0 and signed it off at both levels, then ran revision 2's ECO on that build and signed it off, and ended with exit 0 after 3 h 01 min (run 4 of `runs/top_signoff.rst`). Every sign-off run gave SIGNOFF PASS, and every own check, netlist simulation, view read-back, pin list check and strict antenna check passed at both releases. `signoff run --release` then passed on that build for the partition (28 checks), release 1.0's chip (30 checks) and revision 2 (31 checks), each with its record of `runs/signoff.csv`. The lock check had nothing to compare in a clone without the lock beside it, and `signoff run --only lock` of the same commit from a tree beside the lock passed at both levels. `runs/signoff.csv` as that run wrote it is the committed file. Every figure in the table comes from run 4, but for the second figure of the mutants row.
+
+| Target | Limit | Release 1.1 | Check |
+|---|---|---|---|
+| Chip setup / hold slack, every mode and corner | at least 0 | +0.295 ns / +0.080 ns | sign-off slack |
+| Start cells moved / cells added | 0 / 615, the trial run's | 0 / 615 (317 removed, none resized, 1,976 nets rerouted) | sign-off frozen and goals |
+| Ports, pins, pin order, outline, clock tree | unchanged | unchanged | sign-off frozen |
+| Equivalence with the patched synthesis | proved | 6,471 registers and 20 outputs proved | sign-off equiv |
+| Partition | as release 1.0 | SIGNOFF PASS again beside the patched RTL, +1.028 ns / +0.055 ns | sign-off levels |
+| Clock insertion / skew over both levels | 3.5 ns / 0.7 ns | 2.850 ns / 0.429 ns | `make clock-tree` in the copy |
+| IR drop, chip with the partition's | 2.0% (3% summed) | 0.601% VDD, 0.520% VSS summed | `make grid-current` in the copy |
+| DRC, LVS, antennas | clean | clean | sign-off |
+| Antenna ratio, each diode from its own layer | 200 (220 allowed) | no gate over 200 | `make antenna-strict` in the copy |
+| Chip utilization | 53% planned | 57.3% routed | `make utilization` in the copy |
+| BIST flags | each macro's own bit | a fault in each of the ten macros gives `bist_fail` and exactly its bit, live and held | netlist BIST simulation |
+| BIST length | under 50,000 cycles | 21,429 from the request edge on the routed netlist | netlist BIST simulation |
+| Coverage at the top, lines / branches | 90% | 98.7% / 96.9% | sign-off coverage |
+| Mutants caught, chip all / control | 85% / 70% | 90% / 90% in run 4 (93.3% / 90% with the bench of 25f05f5) | sign-off mutants |
+| Power on the workload | | 82.2 mW | sign-off power |
+
+### What changed from release 1.0
+
+In release 1.0 the BIST result pins cleared only when a run started. A second request that waited behind the readout, was dropped because `run` was set, or was ignored because `run` was already set, therefore still showed the previous pass 22,000 cycles after its edge, and the pins gave only the OR of the ten collar flags. In revision 2 every request seen while the controller is idle clears `bist_pass`, `bist_fail` and `STATUS` bits 1 and 2. A new register `BIST_FLAGS` (0x0c) shows the ten flags of the current or failing run only, and `ID` reads 0xcd02 (`doc/interface.rst`, Memory BIST; `doc/test_procedures.rst`; design review rows R1 to R6). The ECO (`flow/cortez_dpp/rev2`, record `runs/rev2_eco.rst`) copies the fan-in cones of the twelve changed registers from the patched synthesis into release 1.0's routed database. It moves and resizes no start cell, repairs only the patch's own nets and reuses the partition, its GDS and views unchanged. Revision 2 has its own sign-off configuration, `signoff/cortez_dpp_rev2.toml`, with the same locked limits, a frozen table against release 1.0's database and goals on cells moved and added.
+
+### Later commits and open items
+
+Later commits change no design file. Commits 8769000 and d6818aa extend two bench runs of the patch (`fast_adc`, `registers`) and the reference model that predicts them, which catch three more mutants (chip 29, partition 2 and 16; `doc/design_review.rst`, Surviving mutants), and CI runs the partition's mutants on revision 2's copy too. The rest change records and documents.
+
+Open in release 1.1: partition mutant 90 (the slow shaper's guard against captures written before an L or G change) has no test, since the interface does not fix the delay from the command pins to the register. The worst setup path moved from the output link to a dwell counter (+0.295 ns against release 1.0's +0.382 ns), because the ECO routes the 288 clock trunk and tree nets again before each later detailed routing; their cells, places and sinks are unchanged. The open items of release 1.0 below stand.
+
 ## Release 1.0
 
-Release 1.0 is the design of commit 9ddfb84. Its build began as one `make signoff` from a clean checkout of 4892a9a (partition, its sign-off and the chip's routed base); that run was stopped in the chip's ECO, whose repair then changed (9ddfb84 changes only the ECO script and adds `make signoff-eco`), and `make signoff-eco` at 9ddfb84 reran the three ECO passes and every later step in the same build (55 min to the routed base, then 95 min for `make signoff-eco`, `runs/top_signoff.rst`). It ended with SIGNOFF PASS for `dpp_channel` and `cortez_dpp`, and every own check, netlist simulation, view read-back, the pin list check and the antenna check with each diode counted from its own layer passed. `signoff run --release` then passed at both levels on that build (partition 29 checks in 7 min, chip 31 checks in 26 min). A single `make signoff` of 9ddfb84 from a clean checkout has not been run. Every figure below comes from that build; `runs/signoff.csv` holds sign-off's recorded figures. Later commits change only records and documents. Hand-off: `doc/integration.rst`, `doc/test_procedures.rst`, `doc/pin_list.rst`, and the views of `make views`.
+Release 1.0 is the design of commit 9ddfb84. Commit b126278 keeps its RTL, benches, flow scripts and sign-off configurations as they are, and its Makefile adds revision 2's targets. Its first build began as one `make signoff` from a clean checkout of 4892a9a, stopped in the chip's ECO, which then changed (9ddfb84 changes only the ECO script), and `make signoff-eco` at 9ddfb84 finished it (run 3 of `runs/top_signoff.rst`). `signoff run --release` passed at both levels on that build. Run 4, the uninterrupted `make signoff` of b126278 described above, rebuilt release 1.0 from the sources and gave every figure below again to the last digit that each check prints, and `signoff run --release` passed on it at both levels. Hand-off: `doc/integration.rst`, `doc/test_procedures.rst`, `doc/pin_list.rst`, and the views of `make views`.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
@@ -28,24 +60,6 @@ Release 1.0 is the design of commit 9ddfb84. Its build began as one `make signof
 
 The pending list `signoff/pending` is empty. Open: pattern generation has not been run, so the chip has no fault coverage figure; hold at the SRAM data pins is met by delay cells at the pins' edge rather than near the launching registers; figures at the fast corner through an SRAM rest on the kit's -55 C view (estimates). The RTL is frozen (see `doc/plan.rst`, RTL freeze).
 
-## Revision 2
-
-Revision 2 is a functional ECO on release 1.0. It mends a test escape of the BIST result: in release 1.0 the result pins cleared only when a run started, so a second request that waited behind the readout, was dropped because `run` was set, or was ignored because `run` was already set, still showed the previous pass 22,000 cycles after its edge. In revision 2 every request seen while the controller is idle clears `bist_pass`, `bist_fail` and `STATUS` bits 1 and 2, a new register `BIST_FLAGS` (0x0c) shows which of the ten macros failed, and `ID` reads 0xcd02 (`doc/interface.rst`, Memory BIST; `doc/test_procedures.rst`). Release 1.0's sources stay as they are and `make signoff` still builds it. `eco/rev2.patch` holds every change of revision 2 (RTL, testbench, reference model and cases, netlist benches), applied by `make rev2-tree` to a copy in `build/rev2`, and the ECO (`flow/cortez_dpp/rev2`) copies the fan-in cones of the twelve changed registers from the patched synthesis into release 1.0's routed chip database, with no start cell moved or resized. Revision 2 has its own sign-off configuration, `signoff/cortez_dpp_rev2.toml`, with the same limits, a frozen table against release 1.0's database and goals on cells moved and added.
-
-On the build of release 1.0, revision 2 gave SIGNOFF PASS with 30 checks, and `signoff run --release` then passed with 31 checks, the record of `runs/signoff.csv` included (commit 9dacd06, development run of `runs/rev2_eco.rst`, 23 min). Every own check, netlist simulation, view read-back, the pin list check and the strict antenna check passed on it inside the copy. Not yet run: one uninterrupted `make signoff` from a clean checkout that builds release 1.0 and then revision 2, so release 1.1 is not declared.
-
-| Target | Limit | Revision 2 | Check |
-|---|---|---|---|
-| Chip setup / hold slack, every mode and corner | at least 0 | +0.295 ns / +0.080 ns | sign-off slack |
-| Start cells moved / cells added | 0 / 615, the trial run's | 0 / 615 (317 removed) | sign-off frozen and goals |
-| Ports, pins, pin order, outline, clock tree | unchanged | unchanged | sign-off frozen |
-| Equivalence with the patched synthesis | proved | proved | sign-off equiv |
-| Clock insertion / skew over both levels | 3.5 ns / 0.7 ns | 2.850 ns / 0.429 ns | `make clock-tree` in the copy |
-| IR drop, summed | 3% | 0.601% VDD, 0.520% VSS | `make grid-current` in the copy |
-| Antenna ratio, each diode from its own layer | 200 | no gate over 200 | `make antenna-strict` in the copy |
-| BIST flags | each macro's own bit | a fault in each of the ten macros shows exactly its bit | netlist BIST simulation |
-| Power on the workload | | 82.2 mW | sign-off power |
-
 ## Building and testing
 
 The project needs the machine's EDA tools on the path: `signoff` (the project's sign-off command), OpenROAD with its flow scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`. Only `signoff`'s verdict SIGNOFF PASS counts as signed off.
@@ -56,7 +70,7 @@ The project needs the machine's EDA tools on the path: `signoff` (the project's 
 | `make model` | the Murphi models of the bank handshake and the read-modify-write pipeline (needs the `rumur` package) |
 | `make channel-final`, `make channel-abstract` | the partition to GDS, and its LEF and Liberty views, one corner per session |
 | `make top-place`, `make top-final`, `make top-eco`, `make top-gds` | the chip through placement, to the routed database, through the post-route ECO, and to the GDS with seal ring and fill |
-| `make signoff` | both levels to GDS (the chip through its three ECO passes), the whole sign-off run at both levels with `--record`, the own checks, the netlist simulations, the hand-off views, the pin list check and the antenna check (144 min for commit 9a83202), then revision 2 as `make signoff-rev2` does |
+| `make signoff` | both levels to GDS (the chip through its three ECO passes), the whole sign-off run at both levels with `--record`, the own checks, the netlist simulations, the hand-off views, the pin list check and the antenna check, then revision 2 as `make signoff-rev2` does (3 h 01 min for commit b126278 on 15 cores) |
 | `make signoff-eco` | the three ECO passes again from the chip's routed base, and every later step of `make signoff` |
 | `make signoff-rev2` | revision 2 on an existing build of release 1.0: the patched copy, its synthesis, the ECO, the partition's and the chip's sign-off, own checks, netlist simulations, views and pin list inside the copy (also the last part of `make signoff`) |
 | `make rev2-tree`, `make -C build/rev2 rev2-eco` | the patched copy of the tree, and the ECO's stages run inside it |
