@@ -48,6 +48,8 @@ One uninterrupted ``make signoff`` from a clean clone of b126278, with build/ a 
    * - revision 2 ``signoff run --release`` in the copy (08:42, beside its netlist simulations)
      - SIGNOFF PASS, 31 checks (frozen, goals, and record: 17 of 17 figures within their tolerance), 25 min on 8 threads
 
+After commits 8769000 and d6818aa had extended two bench runs of revision 2's patch, ``make signoff-rev2`` at eb35a59 ran revision 2 again on this build (09:11 to 10:17). The ECO gave the same messages and the sign-off the same figures (SIGNOFF PASS, 30 checks, setup +0.295 ns, hold +0.080 ns, 615 added, 317 removed, none moved), the partition's sign-off in the copy passed with 28 checks (mutants 93.3% / 90%), the chip's mutants rose to 93.3% / 90%, every own check and netlist simulation passed, and ``signoff run --release`` passed with 31 checks in 26 minutes.
+
 The lock check was not applicable in these runs, because the clone had no lock beside it. ``signoff run --only lock`` at the same commit from a tree beside the lock passed at both levels (2 of 2 items each). The worst paths are those of run 3 for release 1.0, and for revision 2 the dwell counter path ``u_dwell/blank_pipe[3]`` to ``live_time[91]`` (+0.295 ns, slow corner) with the output link next (+0.382 ns). The layout picture ``cortez_dpp_routed.png`` is of this run's revision 2 database.
 
 Run 3: release 1.0, commit 4892a9a, ECO again at 9ddfb84

@@ -25,7 +25,7 @@ Release 1.1 is revision 2 of the chip, made by a functional ECO on release 1.0's
 | BIST flags | each macro's own bit | a fault in each of the ten macros gives `bist_fail` and exactly its bit, live and held | netlist BIST simulation |
 | BIST length | under 50,000 cycles | 21,429 from the request edge on the routed netlist | netlist BIST simulation |
 | Coverage at the top, lines / branches | 90% | 98.7% / 96.9% | sign-off coverage |
-| Mutants caught, chip all / control | 85% / 70% | 90% / 90% in run 4 (93.3% / 90% with the bench of 25f05f5) | sign-off mutants |
+| Mutants caught, chip all / control | 85% / 70% | 90% / 90% in run 4 (93.3% / 90% with the bench of eb35a59) | sign-off mutants |
 | Power on the workload | | 82.2 mW | sign-off power |
 
 ### What changed from release 1.0
@@ -34,7 +34,7 @@ In release 1.0 the BIST result pins cleared only when a run started. A second re
 
 ### Later commits and open items
 
-Later commits change no design file. Commits 8769000 and d6818aa extend two bench runs of the patch (`fast_adc`, `registers`) and the reference model that predicts them, which catch three more mutants (chip 29, partition 2 and 16; `doc/design_review.rst`, Surviving mutants), and CI runs the partition's mutants on revision 2's copy too. The rest change records and documents.
+Later commits change no design file. Commits 8769000 and d6818aa extend two bench runs of the patch (`fast_adc`, `registers`) and the reference model that predicts them, which catch three more mutants (chip 29, partition 2 and 16; `doc/design_review.rst`, Surviving mutants), and CI runs the partition's mutants on revision 2's copy too (93.3% / 90% there, against release 1.0's 86.7% / 90%). `make signoff-rev2` at eb35a59, on run 4's build of release 1.0, then repeated revision 2 with the extended bench (66 min): SIGNOFF PASS for the partition in the copy and for revision 2 with the same figures as above, chip mutants 93.3% / 90%, every own check, netlist simulation, view read-back, the pin list and the strict antenna check passing, and `signoff run --release` passed with 31 checks (26 min). The rest change records and documents.
 
 Open in release 1.1: partition mutant 90 (the slow shaper's guard against captures written before an L or G change) has no test, since the interface does not fix the delay from the command pins to the register. The worst setup path moved from the output link to a dwell counter (+0.295 ns against release 1.0's +0.382 ns), because the ECO routes the 288 clock trunk and tree nets again before each later detailed routing; their cells, places and sinks are unchanged. The open items of release 1.0 below stand.
 
