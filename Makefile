@@ -172,95 +172,6 @@ top-eco-3:
 	$(call eco_pass,eco,$(call eco_results,eco_2),placement)
 	$(call eco_orfs,eco,$(call eco_results,eco_2),do-6_report do-gds)
 
-# REVISION 2
-# Revision 2 is a functional ECO on release 1.0. Release 1.0's sources stay as they are, and
-# eco/rev2.patch holds every change of revision 2: RTL, testbench, reference model and its cases,
-# netlist benches and their script. rev2-tree copies the tree into build/rev2, applies the patch
-# there and links the copy's build folder to release 1.0's partition and chip database.
-# Revision 2's synthesis, ECO, sign-off and own checks all run inside the copy, with this
-# Makefile. The partition is signed off again there, since sign-off's levels check ties a
-# partition's run to the RTL beside it, and the patch changes the top's.
-REV2 := build/rev2
-REV2_RESULTS := $(call eco_results,rev2)
-REV2_SIGNOFF := build/signoff/cortez_dpp-rev2
-# Registers whose next state the patch changes: the result flags, which every request now clears,
-# and the ten low bits of the read value, which carry ID and BIST_FLAGS.
-REV2_REGISTERS := u_bist/bist_pass u_bist/bist_fail $(foreach bit,0 1 2 3 4 5 6 7 8 9,u_config/read_value1[$(bit)])
-rev2_make = $(MAKE) --no-print-directory -C $(REV2) TOP_FINAL=$(REV2_RESULTS) TOP_SIGNOFF=$(REV2_SIGNOFF)
-
-.PHONY: rev2-tree
-rev2-tree:
-	mkdir -p $(REV2)
-	find $(REV2) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
-	tar -c --exclude=./build --exclude=./.git . | tar -x -C $(REV2)
-	patch -p1 -s -d $(REV2) < eco/rev2.patch
-	mkdir -p $(REV2)/build/flow $(REV2)/build/signoff
-	ln -sfn ../../../flow/dpp_channel $(REV2)/build/flow/dpp_channel
-	ln -sfn ../../flow/cortez_dpp/results/$(ORFS_PLATFORM)/cortez_dpp/eco $(REV2)/build/release
-
-# THE ECO
-# These targets run inside the copy. Each session reads the database of the one before, so a
-# stage can be run again alone: the cones of the changed registers from the patched synthesis,
-# the patch on release 1.0's database with the repair of its own nets and an incremental global
-# route, detailed routing, antennas and fill, then the flow's reports and GDS.
-rev2_session = $(call eco_orfs,rev2,build/release,run RUN_SCRIPT=flow/cortez_dpp/rev2/$(1).tcl \
-	RUN_LOG_NAME_STEM=$(2) REV2_START=$(abspath build/release) REV2_CONES=$(abspath $(REV2_RESULTS))/rev2_cones.txt $(3))
-
-.PHONY: rev2-eco rev2-cones rev2-patch rev2-route rev2-extract rev2-repair rev2-route-repair
-.PHONY: rev2-antenna rev2-finish rev2-final
-rev2-eco: rev2-cones rev2-patch rev2-route rev2-extract rev2-repair rev2-route-repair rev2-antenna \
-	rev2-finish rev2-final
-
-rev2-cones:
-	mkdir -p $(REV2_RESULTS)
-	REV2_SYNTH_ODB=$(TOP_RESULTS)/1_synth.odb REV2_REGISTERS='$(REV2_REGISTERS)' REV2_CONES=$(REV2_RESULTS)/rev2_cones.txt \
-	  openroad -no_init -exit flow/cortez_dpp/rev2/cones.tcl > $(REV2_RESULTS)/rev2_cones.log 2>&1
-
-rev2-patch:
-	$(call rev2_session,patch,6_rev2_1_patch)
-
-rev2-route:
-	$(call rev2_session,route,6_rev2_2_route,REV2_INPUT=6_rev2_1_grt.odb REV2_OUTPUT=6_rev2_2_route.odb)
-
-rev2-extract:
-	$(call rev2_session,extract,6_rev2_3_extract)
-
-rev2-repair:
-	$(call rev2_session,repair,6_rev2_3_repair)
-
-rev2-route-repair:
-	$(call rev2_session,route,6_rev2_4_route,REV2_INPUT=6_rev2_3_repair.odb REV2_OUTPUT=6_rev2_4_route.odb)
-
-# Two rounds of antenna diodes, since routing the diodes' nets again can leave a gate of another
-# net over the ratio; a round that finds none changes nothing.
-rev2-antenna:
-	$(call rev2_session,antenna,6_rev2_5_antenna,REV2_INPUT=6_rev2_4_route.odb REV2_OUTPUT=6_rev2_5_antenna.odb REV2_ROUND=1)
-	$(call rev2_session,route,6_rev2_6_route,REV2_INPUT=6_rev2_5_antenna.odb REV2_OUTPUT=6_rev2_6_route.odb)
-	$(call rev2_session,antenna,6_rev2_7_antenna,REV2_INPUT=6_rev2_6_route.odb REV2_OUTPUT=6_rev2_7_antenna.odb REV2_ROUND=2)
-	$(call rev2_session,route,6_rev2_8_route,REV2_INPUT=6_rev2_7_antenna.odb REV2_OUTPUT=6_rev2_8_route.odb)
-
-rev2-finish:
-	$(call rev2_session,finish,6_rev2_9_finish)
-
-rev2-final:
-	cp build/release/6_final.sdc $(REV2_RESULTS)/6_1_fill.sdc
-	cp build/release/6_final.sdc $(REV2_RESULTS)/6_final.sdc
-	$(call eco_orfs,rev2,build/release,do-6_report do-gds)
-
-# Revision 2's BIST bench on the patched RTL, run inside the copy: a fault planted in each of the
-# ten macros in turn must show its own bit of BIST_FLAGS, and bit 5 of one spectra macro stuck at
-# 1 must end in a failure. The sign-off bench cannot plant these faults, since gatesim reuses it on
-# netlists, where the macro models' registers have other names.
-.PHONY: rev2-sim-bist-rtl
-rev2-sim-bist-rtl:
-	$(netlist_sim) bist --rtl --name bist_rtl
-	$(netlist_sim) --expect-fail bist --rtl --stuck --name bist_rtl
-
-# The frozen check's list of removed start cells, from the ECO's trial run
-.PHONY: rev2-removed
-rev2-removed:
-	$(PYTHON_EXE) scripts/rev2_removed.py $(REV2)/$(REV2_RESULTS)/rev2_removed.txt signoff/cortez_dpp_rev2.removed.toml
-
 # SIGN-OFF BEFORE ROUTING
 .PHONY: channel-early top-early
 channel-early:
@@ -284,7 +195,7 @@ floorplan-check-bad:
 
 floorplan-check:
 	$(PYTHON_EXE) scripts/check_floorplan.py --odb $(TOP_RESULTS)/2_floorplan.odb \
-	  --partition-odb $(CHANNEL_RESULTS)/3_3_place_gp.odb --pending signoff/pending
+	  --partition-odb $(CHANNEL_RESULTS)/3_3_place_gp.odb --pending tb/pending
 
 # CI
 .PHONY: ci-flow
@@ -439,6 +350,15 @@ sim-reset:
 sim-reset-bad:
 	$(netlist_sim) --expect-fail reset $(SIM_TOP) --partition $(SIM_CHANNEL) --skip-reset --name reset_bad
 
+# BIST bench on the RTL: a fault planted in each of the ten macros in turn must show its own bit of
+# BIST_FLAGS, and bit 5 of one spectra macro stuck at 1 must end in a failure. The sign-off bench
+# cannot plant these faults, since gatesim reuses it on netlists, where the macro models' registers
+# have other names.
+.PHONY: sim-bist-rtl
+sim-bist-rtl:
+	$(netlist_sim) bist --rtl --name bist_rtl
+	$(netlist_sim) --expect-fail bist --rtl --stuck --name bist_rtl
+
 # PIN LIST
 # doc/pin_list.rst is written from the chip database and the interface document. The check fails
 # when the database disagrees with the interface's pin table or the plan's pad order, or when the
@@ -586,28 +506,6 @@ signoff_chip = \
 	stamp pin-list; $(MAKE) pin-list-check || status=1; \
 	wait $$antenna || status=1; stamp antenna-strict-ended; cat $(CHECKS_DIR)/antenna_strict.log;
 
-# Revision 2 from release 1.0's database: the patched copy, its synthesis, the ECO, the chip GDS,
-# then sign-off, own checks, netlist simulations, views and pin list of revision 2 inside the copy.
-# The copy's sign-off records into its own runs/signoff.csv, which holds release 1.0's rows of
-# this run too, and is copied back.
-signoff_rev2 = \
-	stamp rev2-tree; $(MAKE) rev2-tree || status=1; rm -rf $(REV2)/build/flow/cortez_dpp $(REV2)/build/checks; \
-	stamp rev2-channel-signoff; ( cd $(REV2) && signoff run signoff/dpp_channel.toml -j $(NUM_CORES) \
-	  --out build/signoff/dpp_channel > build/signoff/dpp_channel.log 2>&1 ) & channel=$$!; \
-	stamp rev2-synth; $(rev2_make) top-synth || status=1; \
-	stamp rev2-eco; $(rev2_make) rev2-eco || status=1; \
-	stamp rev2-gds; $(rev2_make) top-gds || status=1; \
-	wait $$channel || status=1; stamp rev2-channel-signoff-ended; cat $(REV2)/build/signoff/dpp_channel.log; \
-	stamp rev2-antenna-strict; mkdir -p $(REV2)/build/checks; \
-	( $(rev2_make) antenna-strict > $(REV2)/build/checks/antenna_strict.log 2>&1 ) & antenna=$$!; \
-	stamp rev2-signoff; ( cd $(REV2) && signoff run signoff/cortez_dpp_rev2.toml -j $(TOP_NUM_CORES) --record \
-	  --out $(REV2_SIGNOFF) ) || status=1; cp $(REV2)/runs/signoff.csv runs/signoff.csv; \
-	stamp rev2-own-checks; $(rev2_make) own-checks || status=1; \
-	stamp rev2-netlist-sims; $(rev2_make) netlist-sims || status=1; \
-	stamp rev2-views; $(rev2_make) views views-check || status=1; \
-	stamp rev2-pin-list; $(rev2_make) pin-list-check || status=1; \
-	wait $$antenna || status=1; stamp rev2-antenna-strict-ended; cat $(REV2)/build/checks/antenna_strict.log;
-
 signoff:
 	@status=0; stamp() { echo "=== $$1 $$(date -u +%H:%M:%S)"; }; mkdir -p build/signoff; \
 	stamp channel-abstract; $(MAKE) channel-abstract || status=1; \
@@ -616,11 +514,11 @@ signoff:
 	    > build/signoff/dpp_channel.log 2>&1 ) & channel=$$!; \
 	stamp top-gds; $(MAKE) top-gds || status=1; \
 	wait $$channel || status=1; stamp channel-signoff-ended; cat build/signoff/dpp_channel.log; \
-	$(signoff_chip) $(signoff_rev2) \
+	$(signoff_chip) \
 	stamp end; exit $$status
 
 # After a change to the ECO alone: the three ECO passes again from the chip's routed base, and
-# every later step of signoff, revision 2 included. The partition, its sign-off run and the chip's
+# every later step of signoff. The partition, its sign-off run and the chip's
 # base stay as built.
 .PHONY: signoff-eco
 signoff-eco:
@@ -633,12 +531,5 @@ signoff-eco:
 	done; \
 	stamp top-eco; $(MAKE) top-eco || status=1; \
 	stamp top-gds; $(MAKE) top-gds || status=1; \
-	$(signoff_chip) $(signoff_rev2) \
-	stamp end; exit $$status
-
-# Revision 2 alone, on an existing build of release 1.0 that has been signed off.
-.PHONY: signoff-rev2
-signoff-rev2:
-	@status=0; stamp() { echo "=== $$1 $$(date -u +%H:%M:%S)"; }; \
-	$(signoff_rev2) \
+	$(signoff_chip) \
 	stamp end; exit $$status

@@ -53,6 +53,7 @@
       "+test=registers",
       "+test=backpressure",
       "+test=bist",
+      "+test=bist_requests",
       "+test=strobes",
       "+test=veto",
       "+test=pairs"

@@ -253,6 +253,24 @@ def write_all_read_back(writer):
             writer.read(R.CHANNEL(c, register))
 
 
+def reads_across_result(scenario, writer, request, shift_ns=0):
+    """STATUS reads, 80 ns apart, across the result of a run requested on an idle chip.
+
+    Such a run ends 20,504 cycles after the pin edge (Memory BIST, Length of a run). Each read
+    finds the run busy or passed, never neither. The wait after them is settled, with the bound
+    of 22,000 cycles and the clear from the edge.
+    """
+    writer.t = request + 20504 * 10.0 - 400 + shift_ns
+    gap = writer.gap
+    writer.gap = 0
+    for _ in range(10):
+        writer.read(R.STATUS, expect=(R.STATUS_BIST_BUSY, R.STATUS_BIST_PASS),
+                    mask=R.STATUS_BIST_BUSY | R.STATUS_BIST_PASS)
+    writer.gap = gap
+    wait = writer.t + 500
+    scenario.wait_bist(wait, round(22000 + 1024 + 10 - (wait - request) / 10.0), settled=True)
+
+
 def read_reset_values(writer, release):
     """Reads every register once after a reset, before anything is written.
 
@@ -340,7 +358,9 @@ def fast_adc():
     the defaults. Channel 1 takes staircases that keep the fast output rising
     for up to 300 samples, with the largest BALLISTIC, so that rise times reach
     their limit of 255 and the correction and its clamp are used over their
-    whole range.
+    whole range. Its last three staircases end in a large step, so that
+    energies in the top quarter of the range meet products of 6,000 to 16,000
+    and the corrected value still stays below its clamp.
     """
     rng = random.Random(23)
     end = 330 * US
@@ -382,8 +402,20 @@ def fast_adc():
         pulses += [Pulse(k + i, 1 + i // 5, 1) for i in range(length)]
         pulses.append(Pulse(k + length + 700, rng.randint(6, 12), 1))
         k += length + 1400
-    scenario.signals[1] = ramp_signal(pulses, 1500, 0, reset_at=10000, quiet_before=300,
-                                      quiet_after=600)
+    signal = ramp_signal(pulses, 1500, 0, reset_at=10000, quiet_before=300, quiet_after=600)
+
+    # HEAVY EVENTS ON CHANNEL 1
+    # Each starts from a reset drop of its own, placed after the previous capture and
+    # outside the veto it opens, because the large steps would leave the ADC range.
+    k = signal.pulses[-1].k + 350
+    for length, amplitude in ((26, 3300), (46, 3300), (60, 2600)):
+        signal.resets.append(ResetRamp(k, 1200, 0))
+        k += 650
+        signal.pulses += [Pulse(k + i, 1 + i // 5, 1) for i in range(length)]
+        signal.pulses.append(Pulse(k + length, amplitude, 1))
+        k += length + 700
+    assert k < last
+    scenario.signals[1] = signal
     writer.t = stop
     writer.write(R.CONTROL, 0)
     writer.t = stop + 5 * US
@@ -576,11 +608,25 @@ def resets():
 
 
 def registers():
-    """Register writes and reads, malformed packets, reads during a long packet and a stopped link."""
+    """Register writes and reads, malformed packets, reads during a long packet and a stopped link.
+
+    At the end the ADC A clock stops ten times while channel 0 is out of refill, and each
+    restart is followed by a read of the channel's STATUS, one core cycle later than the last,
+    which finds the refill bit set.
+    """
     rng = random.Random(61)
-    end = 240 * US
+    end = 300 * US
+    sweep = 240 * US
+    restarts = [sweep + 2 * US + i * 5 * US for i in range(10)]
     scenario = Scenario("registers", watchdog_us=1200)
-    boot(scenario, end)
+    scenario.reset(0, 300)
+    # reads come on whole cmd_clk periods, so every second restart is one core cycle earlier
+    on = 1.7
+    for step, restart in enumerate(restarts):
+        scenario.adc(0, on, restart - 0.5 * US)
+        on = restart + 1.7 - 10 * (step % 2)
+    scenario.adc(0, on, end)
+    scenario.adc(1, 6.9, end)
     writer = Writer(scenario, 1 * US)
     writer.read(R.ID)
     for address in (R.CONTROL, R.RESET, R.SLOW_A_RISE, R.SLOW_A_FLAT, R.SLOW_B_RISE, R.SLOW_B_FLAT,
@@ -610,6 +656,8 @@ def registers():
     writer.read(R.SLOW_B_FLAT)
     writer.write(R.CHANNEL(0, R.FAST_RISE), 0)
     writer.write(R.CHANNEL(1, R.FAST_FLAT), 9)
+    # 2K + M = 10 with the reset M of 2
+    writer.write(R.CHANNEL(0, R.FAST_RISE), 4)
     writer.read(R.CHANNEL(0, R.FAST_RISE))
     writer.read(R.CHANNEL(1, R.FAST_FLAT))
 
@@ -651,7 +699,8 @@ def registers():
             if k >= last:
                 break
             pulses.append(Pulse(k, rng.randint(15, 420), rng.choice((1, 2))))
-        scenario.signals[c] = ramp_signal(pulses, 1500 + 300 * c, 0 if c == 1 else 1)
+        count = len(scenario._sample_times(port))
+        scenario.signals[c] = ramp_signal(pulses, 1500 + 300 * c, 0 if c == 1 else 1, length=count)
 
     # reads while pixel 0 is sent, well apart so that none is dropped
     writer.t = first + 60 * US + 0.5 * US
@@ -689,7 +738,14 @@ def registers():
     writer.read(R.OFFSET(2))
     writer.read(R.SAMPLES_LOW(1))
     writer.read(R.CMD_ERRORS)
-    assert writer.t < end - 5 * US
+    assert writer.t < sweep
+
+    # refill bit read across the first cycles of a restart after an ADC clock stop
+    for step, restart in enumerate(restarts):
+        writer.t = restart + 10 * step - 5 * CMD_NS
+        packet = writer.read(R.CHANNEL(0, R.CHANNEL_STATUS), edge=step % 2,
+                             expect=(R.CHANNEL_STATUS_REFILL,) * 2, mask=R.CHANNEL_STATUS_REFILL)
+    assert local_ns(packet.end) < end - 5 * US
     scenario.end(end)
     return scenario
 
@@ -738,7 +794,11 @@ def backpressure():
 
 
 def bist():
-    """BIST ignored while running, run after stopping, held behind a readout, dropped on run."""
+    """BIST ignored while running, run after stopping, held behind a readout, dropped on run.
+
+    Each request after a result clears the pins at once, and a retry while a request waits or
+    runs changes nothing.
+    """
     rng = random.Random(83)
     scenario = Scenario("bist", watchdog_us=2500)
     dwell = 40 * US
@@ -761,21 +821,28 @@ def bist():
     writer.t = first + 2 * dwell
     writer.write(R.CONTROL, 0)
 
-    # after the readout: runs, then reports a pass
+    # after the readout: runs, then reports a pass; a retry during the run is ignored
     request = first + 2 * dwell + 30 * US
     scenario.bist(request, "run")
     scenario.pins(request + 5 * US, 0, 0)
     writer.t = request + 6 * US
     writer.read(R.STATUS, expect=(R.STATUS_BIST_BUSY, R.STATUS_BIST_BUSY),
                 mask=R.STATUS_BIST_BUSY | R.STATUS_RUN | R.STATUS_BIST_PASS | R.STATUS_BIST_FAIL)
-    # the result may come after the clear that ends the run
-    scenario.wait_bist(request + 6.5 * US, 22000 + 1024 + 10 - 650)
+    writer.read(R.BIST_FLAGS)
+    retry = request + 50 * US
+    scenario.bist(retry, "retry")
+    writer.t = retry + 0.5 * US
+    writer.read(R.STATUS, expect=(R.STATUS_BIST_BUSY, R.STATUS_BIST_BUSY),
+                mask=R.STATUS_BIST_BUSY | R.STATUS_BIST_WAITING)
+    # a run restarted by the retry would end 5,000 cycles after the bound
+    reads_across_result(scenario, writer, request, shift_ns=40)
 
     # segment 1: clean pixels after the BIST
     scenario.pins(0.1 * US, 1, 0)
     writer = Writer(scenario, 0.5 * US)
     writer.read(R.STATUS, expect=(R.STATUS_BIST_PASS, R.STATUS_BIST_PASS),
-                mask=R.STATUS_BIST_BUSY | R.STATUS_BIST_PASS | R.STATUS_BIST_FAIL)
+                mask=R.STATUS_BIST_BUSY | R.STATUS_BIST_PASS | R.STATUS_BIST_FAIL | R.STATUS_BIST_WAITING)
+    writer.read(R.BIST_FLAGS)
     scenario.adc(0, 13 * US + 1.7, 130 * US)
     scenario.adc(1, 13 * US + 6.9, 130 * US)
     writer.t = 14 * US
@@ -788,18 +855,26 @@ def bist():
     scenario.ready(start + dwell + 10 * US, 0)
     writer.t = start + 2 * dwell
     writer.write(R.CONTROL, 0)
+
+    # held behind the readout: the pins clear at the edge, and a retry while it waits is ignored.
+    # With out_ready low the response register takes one read only.
     held = start + 2 * dwell + 2 * US
     scenario.bist(held, "run")
+    scenario.bist(held + 0.5 * US, "retry")
     writer.t = held + 1 * US
     writer.read(R.STATUS, expect=(R.STATUS_BIST_WAITING, R.STATUS_BIST_WAITING),
                 mask=R.STATUS_BIST_WAITING | R.STATUS_BIST_BUSY | R.STATUS_READOUT_IDLE)
-    scenario.pins(held + 20 * US, 1, 0)
+    scenario.pins(held + 20 * US, 0, 0)
     scenario.ready(held + 30 * US, 1)
-    scenario.wait_bist(held + 30.5 * US, 26000)
+    writer.t = held + 30.5 * US
+    writer.read(R.BIST_FLAGS)
+    scenario.wait_bist(held + 31 * US, 26000)
 
-    # segment 2: a request dropped because run is set again
+    # segment 2: a request dropped because run is set again clears the pins for good
     scenario.pins(0.1 * US, 1, 0)
     writer = Writer(scenario, 0.5 * US)
+    writer.read(R.STATUS, expect=(R.STATUS_BIST_PASS, R.STATUS_BIST_PASS),
+                mask=R.STATUS_BIST_BUSY | R.STATUS_BIST_PASS | R.STATUS_BIST_FAIL | R.STATUS_BIST_WAITING)
     scenario.adc(0, 13 * US + 1.7, 200 * US)
     scenario.adc(1, 13 * US + 6.9, 200 * US)
     writer.t = 14 * US
@@ -812,20 +887,73 @@ def bist():
     writer.t = start + dwell
     writer.write(R.CONTROL, 0)
     scenario.bist(start + dwell + 2 * US, "dropped")
-    writer.t = start + dwell + 3 * US
+    writer.t = start + dwell + 2.2 * US
+    writer.read(R.BIST_FLAGS)
     writer.write(R.CONTROL, 1)
+    scenario.ready(start + dwell + 10 * US, 1)
+    writer.t = start + dwell + 11 * US
     writer.read(R.STATUS, expect=(R.STATUS_RUN, R.STATUS_RUN),
                 mask=R.STATUS_BIST_WAITING | R.STATUS_BIST_BUSY | R.STATUS_RUN)
-    scenario.ready(start + dwell + 10 * US, 1)
+    writer.read(R.BIST_FLAGS)
     for check in range(6):
-        scenario.pins(start + dwell + 20 * US + check * 40 * US, 1, 0)
+        scenario.pins(start + dwell + 20 * US + check * 40 * US, 0, 0)
     writer.t = start + dwell + 240 * US
     writer.write(R.CONTROL, 0)
+    writer.read(R.STATUS, expect=(0, 0),
+                mask=R.STATUS_BIST_WAITING | R.STATUS_BIST_BUSY | R.STATUS_RUN)
     slopes = (1, 0, 1, 1)
     for c in range(4):
         count = len(scenario._sample_times(c // 2))
         scenario.signals[c] = ramp_signal(pulses[c], 1500 + 400 * c, slopes[c], length=count)
     scenario.end(start + dwell + 260 * US)
+    return scenario
+
+
+def bist_requests():
+    """A request on an idle chip, then one with run set, which clears the pass and never runs.
+
+    BIST_FLAGS and ID are read on the way: after reset, as the run starts, during the March and
+    after the pass.
+    """
+    scenario = Scenario("bist_requests", watchdog_us=600)
+    boot(scenario, 60 * US)
+    writer = Writer(scenario, 1 * US)
+    writer.read(R.ID)
+    writer.read(R.BIST_FLAGS)
+    writer.read(R.STATUS, expect=(R.STATUS_CLEARING, R.STATUS_CLEARING), mask=0x7F)
+
+    # the read's last nibble comes with the edge, so that it executes near the start of the run
+    request = 14 * US
+    packet = scenario.read(request - 3 * CMD_NS, R.BIST_FLAGS)
+    assert abs(local_ns(packet.last[1]) - request) < CMD_NS
+    scenario.bist(request, "run")
+    writer.t = request + 1 * US
+    writer.read(R.STATUS, expect=(R.STATUS_BIST_BUSY, R.STATUS_BIST_BUSY),
+                mask=R.STATUS_BIST_BUSY | R.STATUS_BIST_WAITING | R.STATUS_CLEARING)
+    writer.read(R.BIST_FLAGS)
+    writer.t = request + 100 * US
+    writer.read(R.BIST_FLAGS)
+    reads_across_result(scenario, writer, request)
+
+    # segment 1: run set before the edge
+    writer = Writer(scenario, 0.5 * US)
+    writer.read(R.BIST_FLAGS)
+    writer.read(R.STATUS, expect=(R.STATUS_BIST_PASS, R.STATUS_BIST_PASS),
+                mask=R.STATUS_BIST_BUSY | R.STATUS_BIST_PASS | R.STATUS_BIST_FAIL | R.STATUS_BIST_WAITING)
+    writer.t = 13 * US
+    writer.write(R.CONTROL, 1)
+    ignored = 15 * US
+    scenario.bist(ignored, "ignored")
+    writer.t = ignored + 0.5 * US
+    writer.read(R.STATUS, expect=(R.STATUS_RUN, R.STATUS_RUN),
+                mask=R.STATUS_RUN | R.STATUS_BIST_BUSY | R.STATUS_BIST_WAITING)
+    writer.read(R.BIST_FLAGS)
+    writer.read(R.ID)
+    writer.t = 30 * US
+    writer.write(R.CONTROL, 0)
+    writer.read(R.STATUS, expect=(0, 0), mask=R.STATUS_RUN | R.STATUS_BIST_BUSY | R.STATUS_BIST_WAITING)
+    scenario.pins(45 * US, 0, 0)
+    scenario.end(50 * US)
     return scenario
 
 
@@ -1067,6 +1195,7 @@ CASES = {
     "registers": registers,
     "backpressure": backpressure,
     "bist": bist,
+    "bist_requests": bist_requests,
     "strobes": strobes,
     "veto": veto,
     "pairs": pairs,

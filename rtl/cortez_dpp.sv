@@ -270,6 +270,8 @@ module cortez_dpp (
     .bist_pass      (bist_pass_core),
     .bist_fail      (bist_fail_core),
     .bist_waiting   (bist_waiting),
+    .bist_active    (bist_active),
+    .bist_error     (bist_error),
     .clearing       (clearing),
     .readout_idle   (readout_idle),
     .sample_a_valid (sample_a_valid),

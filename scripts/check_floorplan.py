@@ -633,7 +633,7 @@ def main():
         print(f"EXPECTED FAILURES {'SEEN' if not missed else 'MISSED: ' + ', '.join(missed)}")
         sys.exit(1 if missed or unknown else 0)
     # OPEN ITEMS
-    # A miss listed in signoff/pending as floorplan:CHECK stays printed and leaves the verdict
+    # A miss listed in tb/pending as floorplan:CHECK stays printed and leaves the verdict
     # open; a listed row whose check passes fails, so the list stays current.
     pending = listed_misses(args.pending)
     stale = sorted(name for name in pending if name not in failed)

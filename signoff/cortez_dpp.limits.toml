@@ -75,3 +75,9 @@ max = 2.0
 [[goal]]
 figure = "die_area_um2"              # 3,050 x 2,600 um, the outline of 53% core utilization at RTL freeze
 max = 7930000
+
+# POWER
+
+[[goal]]
+figure = "power_mw"                  # release 2.0: 20% below release 1.1's 82.2 mW on the workload, typical corner
+max = 66.0

@@ -31,3 +31,9 @@ uncertainty_ns = [0.05, 0.3]
 [[goal]]
 figure = "die_area_um2"              # 435.36 x 434.70 um, the outline placed four times in the chip at RTL freeze
 max = 189251
+
+# POWER
+
+[[goal]]
+figure = "power_mw"                  # release 2.0: 20% below release 1.1's 9.35 mW on the workload, typical corner
+max = 7.5

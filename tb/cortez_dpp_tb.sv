@@ -619,6 +619,38 @@ module cortez_dpp_tb;
     else if (sequence_length != 0) waiting_resume = 0;
   end
 
+  // BIST RESULT PINS
+  // Once the case sets a value, the pins are compared with it in every cycle. While a run is
+  // awaited they stay low until its result, which must be the one the case gives.
+  localparam int PINS_OFF = 0;
+  localparam int PINS_HELD = 1;
+  localparam int PINS_AWAITED = 2;
+
+  int         pins_mode = PINS_OFF;
+  logic [1:0] pins_expected = 2'b00;
+  logic [1:0] pins_result = 2'b00;
+  bit         pins_wrong = 0;
+  longint     pins_checked = 0;
+
+  always @(negedge core_clk) begin
+    logic [1:0] pins;
+    pins = {bist_pass, bist_fail};
+    if (pins_mode == PINS_AWAITED && pins !== 2'b00) begin
+      if (pins !== pins_result)
+        fail($sformatf("BIST result bist_pass %b bist_fail %b, expected %b %b", pins[1], pins[0],
+                       pins_result[1], pins_result[0]));
+      pins_expected = pins_result;
+      pins_mode = PINS_HELD;
+    end else if (pins_mode != PINS_OFF) begin
+      pins_checked++;
+      // one error for each stretch of wrong cycles
+      if (pins !== pins_expected && !pins_wrong)
+        fail($sformatf("bist_pass %b bist_fail %b, expected %b %b", pins[1], pins[0],
+                       pins_expected[1], pins_expected[0]));
+      pins_wrong = pins !== pins_expected;
+    end
+  end
+
   // SCRIPT
 
   longint segment_origin = 0;
@@ -630,18 +662,23 @@ module cortez_dpp_tb;
     if (delta > 0) #(real'(delta) / 1000.0);
   endtask
 
-  task automatic wait_bist(input int max_cycles);
+  task automatic wait_bist(input int max_cycles, input int min_cycles, input logic [1:0] result);
     longint start;
     start = cycle;
-    while ((bist_pass || bist_fail) && cycle - start < max_cycles) @(posedge core_clk);
-    while (!(bist_pass || bist_fail) && cycle - start < max_cycles) @(posedge core_clk);
-    if (!(bist_pass || bist_fail)) begin
+    pins_result = result;
+    pins_expected = 2'b00;
+    pins_wrong = 0;
+    pins_mode = PINS_AWAITED;
+    while (pins_mode == PINS_AWAITED && cycle - start < max_cycles) @(posedge core_clk);
+    if (pins_mode == PINS_AWAITED) begin
       fail($sformatf("no BIST result within %0d cycles", max_cycles));
+      pins_mode = PINS_OFF;
       return;
     end
     $display("BIST result after %0d cycles: pass %b fail %b", cycle - start, bist_pass, bist_fail);
-    if (bist_pass && bist_fail)
-      fail("bist_pass and bist_fail both high");
+    if (cycle - start < min_cycles)
+      fail($sformatf("BIST result after %0d cycles, before its run can have ended (%0d)",
+                     cycle - start, min_cycles));
     segment_origin = now_ps();
   endtask
 
@@ -689,7 +726,7 @@ module cortez_dpp_tb;
     string keyword;
     string rest;
     longint value;
-    int a, b, count, nibble;
+    int a, b, count, nibble, earliest;
     fd = $fopen(path, "r");
     if (fd == 0) begin
       $display("BENCH FAIL cannot open %s", path);
@@ -749,9 +786,16 @@ module cortez_dpp_tb;
         r = $fscanf(fd, "%d %d", a, b);
         if (bist_pass !== a[0] || bist_fail !== b[0])
           fail($sformatf("bist_pass %b bist_fail %b, expected %0d %0d", bist_pass, bist_fail, a, b));
+      end else if (keyword == "watch_pins") begin
+        r = $fscanf(fd, "%d %d", a, b);
+        pins_expected = {a[0], b[0]};
+        pins_wrong = 0;
+        pins_mode = PINS_HELD;
+      end else if (keyword == "watch_pins_off") begin
+        pins_mode = PINS_OFF;
       end else if (keyword == "sync_bist") begin
-        r = $fscanf(fd, "%d", a);
-        wait_bist(a);
+        r = $fscanf(fd, "%d %d %d %d", count, earliest, a, b);
+        wait_bist(count, earliest, {a[0], b[0]});
       end else if (keyword == "end") begin
         break;
       end else begin
@@ -817,7 +861,8 @@ module cortez_dpp_tb;
     end
     repeat (100) @(posedge core_clk);
     final_checks();
-    $display("%0d words received, %0d command packets sent", words_received, cmd_packets);
+    $display("%0d words received, %0d command packets sent, BIST pins checked in %0d cycles",
+             words_received, cmd_packets, pins_checked);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d errors", test_name, errors);
     $finish;

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Project test command: model tests, unit bench, sign-off bench, mutants and coverage at both
-# levels and of revision 2, the partition through global placement, early sign-off of both
+# levels, the RTL BIST bench with planted faults, the partition through global placement, early sign-off of both
 # levels, the floorplan check and the bad-input cases of the project's own checks.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -39,22 +39,9 @@ step histogram_bank_unit tests/run_unit.sh
 step channel_bench signoff_only signoff/dpp_channel.toml lock,design,bench,mutants,coverage build/signoff/ci_channel
 step top_bench signoff_only signoff/cortez_dpp.toml lock,design,bench,mutants,coverage build/signoff/ci_top
 
-# REVISION 2
-# The patch applied to a copy of the tree, and revision 2's function checks at both levels and its
-# BIST bench with a fault in each macro run inside it.
-rev2_bench() {
-  make rev2-tree && (cd build/rev2 && signoff_only signoff/cortez_dpp_rev2.toml lock,design,bench,mutants,coverage build/signoff/ci_rev2)
-}
-step rev2_bench rev2_bench
-rev2_channel_bench() {
-  (cd build/rev2 && signoff_only signoff/dpp_channel.toml lock,design,bench,mutants,coverage build/signoff/ci_rev2_channel)
-}
-step rev2_channel_bench rev2_channel_bench
-rev2_model() {
-  (cd build/rev2 && python3 -m pytest -q model/tests)
-}
-step rev2_model_tests rev2_model
-step rev2_bist_rtl make -C build/rev2 rev2-sim-bist-rtl
+# BIST ON THE RTL
+# A fault planted in each macro in turn, each showing its own bit of BIST_FLAGS
+step bist_rtl make sim-bist-rtl
 
 # FLOW THROUGH GLOBAL PLACEMENT, EARLY SIGN-OFF, FLOORPLAN CHECK
 step flow make ci-flow NUM_CORES="$jobs"

@@ -65,6 +65,8 @@ class Channel:
         self.trigger_log = []   # port sample index of every trigger
         self.pileup_log = []    # (port sample index, PILEUPS increment)
         self.dead = None
+        self.refill_transitions = []
+        self.refilling = None
         self.refill_ends = []   # port sample index of the step that ended refill
         self.veto_ends = []
         self.restart(config, tag=0)
@@ -103,6 +105,9 @@ class Channel:
         if dead != self.dead:
             self.transitions.append(Transition(dead, kind, ref))
             self.dead = dead
+        if self.refill != self.refilling:
+            self.refill_transitions.append(Transition(self.refill, kind, ref))
+            self.refilling = self.refill
 
     # SAMPLE
 

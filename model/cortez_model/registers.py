@@ -12,6 +12,7 @@ CMD_ERRORS = 0x08
 READ_DROPS = 0x09
 ADC_A_DROPS = 0x0A
 ADC_B_DROPS = 0x0B
+BIST_FLAGS = 0x0C
 
 
 def GAIN(c):
@@ -38,6 +39,10 @@ def CHANNEL(c, r):
     return 0x40 + 16 * c + r
 
 
+def BIST_FLAG(detector, bank):
+    return 2 * detector + bank
+
+
 FAST_RISE, FAST_FLAT, THRESHOLD, PILEUP, RAMP_THRESHOLD, VETO = range(6)
 BASELINE_SHIFT, ENERGY_SHIFT, CHANNEL_STATUS, TRIGGERS, EVENTS, PILEUPS = range(6, 12)
 
@@ -49,13 +54,20 @@ STATUS_RUN = 1 << 4
 STATUS_BIST_WAITING = 1 << 5
 STATUS_READOUT_IDLE = 1 << 6
 
-CHIP_ID = 0xCD01
+CHANNEL_STATUS_DEAD = 1 << 0
+CHANNEL_STATUS_REFILL = 1 << 2
+
+CHIP_ID = 0xCD02
+
+# BIST_FLAGS bits of the delay SRAM and the readout FIFO, after the eight spectra banks
+BIST_FLAG_DELAY = 8
+BIST_FLAG_FIFO = 9
 
 # The STATUS registers show live state and have no stored value, so every read of
 # them in a case carries its own expectation.
 RESET_VALUES = {ID: CHIP_ID, CONTROL: 0, RESET: 0,
                 SLOW_A_RISE: 16, SLOW_A_FLAT: 8, SLOW_B_RISE: 16, SLOW_B_FLAT: 8,
-                CMD_ERRORS: 0, READ_DROPS: 0, ADC_A_DROPS: 0, ADC_B_DROPS: 0}
+                CMD_ERRORS: 0, READ_DROPS: 0, ADC_A_DROPS: 0, ADC_B_DROPS: 0, BIST_FLAGS: 0}
 for _c in range(4):
     RESET_VALUES.update({GAIN(_c): 0x0800, OFFSET(_c): 0, BALLISTIC(_c): 0,
                          SAMPLES_LOW(_c): 0, SAMPLES_HIGH(_c): 0})

@@ -2,6 +2,7 @@ import bisect
 from dataclasses import dataclass, field, replace
 
 from . import registers as R
+from .bist import PASS, BistError, BistResult
 from .channel import Channel, ChannelConfig
 from .link import decode_packet, nibbles as packet_nibbles, read_packet, write_packet
 from .pipeline import Calibration, event_bin
@@ -108,7 +109,8 @@ class Scenario:
         self.ready_changes = []
         self.bist_changes = []
         self.cmd_clock_stops = []   # (stop, restart)
-        self.bist_runs = []     # (segment, request time, expectation)
+        self.bist_runs = []     # (request time, expectation)
+        self.bist_syncs = []    # (time of the wait, result, flags)
         self.adc_runs = [[], []]
         self.signals = [ChannelSignal() for _ in range(4)]
         self.figures = []
@@ -184,7 +186,8 @@ class Scenario:
         lists[pin].append((time, level))
 
     def bist(self, t_ns, expect, width_ns=40):
-        """expect: "ignored", "run" or "dropped"."""
+        """expect: "run", "dropped" (waits, then run is set), "ignored" (run set) or "retry"
+        (a request waits or runs already)."""
         self.level("bist", t_ns, 1)
         self.level("bist", t_ns + width_ns, 0)
         self.bist_runs.append((self.absolute(t_ns), expect))
@@ -205,9 +208,11 @@ class Scenario:
             raise ScenarioError("twin channels must share a port")
         self.twins.append((first, second, pixels))
 
-    def wait_bist(self, t_ns, max_cycles):
-        """The bench waits for bist_pass or bist_fail; later times count from there."""
-        self._action(self.absolute(t_ns), f"sync_bist {max_cycles}")
+    def wait_bist(self, t_ns, max_cycles, result=PASS, flags=0, settled=False):
+        """The bench waits for bist_pass or bist_fail and checks it; later times count from there.
+        settled: the wait comes after the run can have ended, and the pins may change before it."""
+        self._action(self.absolute(t_ns), f"sync_bist {max_cycles} {result[0]} {result[1]}")
+        self.bist_syncs.append((self.absolute(t_ns), result, flags, settled))
         self.segment += 1
 
     def end(self, t_ns):
@@ -241,6 +246,11 @@ class Scenario:
         self.actions.sort()
         self._check_stimulus()
         self._commands()
+        try:
+            self.bist_result = BistResult(self.resets, self.bist_runs, self.bist_syncs,
+                                          self.run_changes)
+        except BistError as error:
+            raise ScenarioError(str(error))
         self._ports()
         self._channels()
         self._dwells()
@@ -628,13 +638,16 @@ class Scenario:
                 return point.dead_from
         raise ScenarioError(f"unknown restart {ref}")
 
-    def _dead_intervals(self, c):
-        """Dead intervals of channel c as (shortest, longest) pairs over all variants."""
+    def _dead_intervals(self, c, refill=False):
+        """Dead intervals of channel c as (shortest, longest) pairs over all variants.
+
+        refill: the intervals in which the channel refills, rather than all its dead time.
+        """
         versions = []
         for channel in self.results[c]:
             intervals = []
             start = None
-            for transition in channel.transitions:
+            for transition in (channel.refill_transitions if refill else channel.transitions):
                 window = self._time_window(c, transition.kind, transition.ref, channel)
                 if transition.dead:
                     start = window
@@ -905,6 +918,10 @@ class Scenario:
                 low = high = 0
             elif address == R.ID:
                 low = high = R.CHIP_ID
+            elif address == R.BIST_FLAGS:
+                low = high = self.bist_result.flags_at(window)
+                if low is None:
+                    raise ScenarioError(f"BIST_FLAGS read at {window[0]} while the flags may change")
             elif R.SAMPLES_LOW(0) <= address <= R.SAMPLES_HIGH(3):
                 c = (address - R.SAMPLES_LOW(0)) // 2
                 count = self._samples_delivered(c // 2, window)
@@ -929,8 +946,35 @@ class Scenario:
                 raise ScenarioError("a status read needs an explicit expectation")
             else:
                 low = high = 0
+            if address == R.STATUS and spec["expect"] is not None:
+                mask, low, high = self._status_result(window, mask, low, high)
+            if address >= 0x40 and (address - 0x40) % 16 == R.CHANNEL_STATUS:
+                self._check_refill(address, window, mask, low, high)
             optional = int(spec["drop"] == "optional")
             self.expected_responses.append((address, kind, mask, low, high, optional, packet))
+
+    def _check_refill(self, address, window, mask, low, high):
+        """A channel STATUS read that expects the refill bit set must fall inside a refill."""
+        if not mask & R.CHANNEL_STATUS_REFILL or not low & high & R.CHANNEL_STATUS_REFILL:
+            return
+        c = (address - 0x40) // 16
+        if not any(start <= window[0] and window[1] <= finish
+                   for (start, finish), _ in self._dead_intervals(c, refill=True)):
+            raise ScenarioError(f"channel {c} STATUS read at {window[0]} expects refill "
+                                f"outside a sure refill")
+
+    def _status_result(self, window, mask, low, high):
+        """Adds the BIST result bits to a STATUS expectation wherever the model knows them."""
+        bits = R.STATUS_BIST_PASS | R.STATUS_BIST_FAIL
+        result = self.bist_result.result_at(window)
+        if result is None or low != high:
+            return mask, low, high
+        value = result[0] * R.STATUS_BIST_PASS + result[1] * R.STATUS_BIST_FAIL
+        if (low ^ value) & mask & bits:
+            raise ScenarioError(f"STATUS read at {window[0]} expects BIST result bits "
+                                f"{low & mask & bits:#x}, the model gives {value:#x}")
+        low = high = (low & mask & ~bits) | value
+        return mask | bits, low, high
 
     # CASE FILES
 
@@ -1001,11 +1045,18 @@ class Scenario:
             for port in (0, 1):
                 out.write(f"adc_period {port} {self.adc_periods[port]}\n")
             current = None
-            for time, _, text in self.actions:
+            watch = [(time, -1, text) for time, text in self.bist_result.watch()]
+            for time, _, text in sorted(self.actions + watch):
                 relative = time % SEGMENT
                 if relative != current:
                     out.write(f"at {relative}\n")
                     current = relative
+                if text.startswith("sync_bist"):
+                    # the bench counts cycles from the wait; the result may not come before
+                    # the run that the request started can have ended
+                    earliest = -(-(self.bist_result.earliest[time] - time) // CORE_PERIOD)
+                    words = text.split()
+                    text = " ".join([words[0], words[1], str(max(0, earliest))] + words[2:])
                 out.write(text + "\n")
                 if text.startswith("sync_bist"):
                     current = 0

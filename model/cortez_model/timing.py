@@ -24,6 +24,13 @@ STEP_DONE = (10 * NS, 250 * NS)
 STROBE = (15 * NS, 120 * NS)
 # A command packet executes this long after the centre of its last nibble
 EXECUTE = (10 * NS, 250 * NS)
+# A rising edge of bist_start clears the BIST result this long after it reaches the pin
+# (two synchronizer stages, the history flop, and the cycle after the edge is seen)
+BIST_CLEAR = (15 * NS, 60 * NS)
+# A BIST run's result comes no earlier than this after the pin edge of its request: the
+# synchronizer and acceptance, the guards before and after, and March C- over 1,024 addresses
+# and two backgrounds (20,504 cycles on an idle chip), less four cycles for the pin's phase
+BIST_RUN_MIN = 20_500 * CORE_PERIOD
 # A dwell that finds its bank free may take this long to open it
 BANK_OPEN = (0, 100 * NS)
 # A restart after a sample gap: four core cycles after the last sample

@@ -21,4 +21,5 @@ def test_read_only_and_unused():
     files = R.RegisterFile()
     assert files.write(R.ID, 0) is None and files.read(R.ID) is None
     assert files.read(0x3F) is None
-    assert R.RESET_VALUES[R.ID] == 0xCD01
+    assert R.RESET_VALUES[R.ID] == 0xCD02
+    assert R.RESET_VALUES[R.BIST_FLAGS] == 0 and files.read(R.BIST_FLAGS) is None

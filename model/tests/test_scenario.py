@@ -145,3 +145,21 @@ def test_a_change_keeps_the_shaper_sizes_until_the_restart():
     for variant in range(12):
         channel = scenario._run_channel(0, variant, 0)
         assert (channel.config.rise, channel.config.threshold) == (1, 9)
+
+
+def refill_read_scenario(read_ns):
+    scenario = Scenario("refill", watchdog_us=200)
+    scenario.reset(0, 300)
+    scenario.adc(0, 1.7, 20_000)
+    scenario.adc(1, 6.9, 20_000)
+    scenario.read(read_ns, R.CHANNEL(0, R.CHANNEL_STATUS), expect=(R.CHANNEL_STATUS_REFILL,) * 2,
+                  mask=R.CHANNEL_STATUS_REFILL)
+    scenario.end(20_000)
+    return scenario
+
+
+def test_refill_bit_is_expected_only_inside_a_refill():
+    # the default L and G refill for 160 samples after reset
+    refill_read_scenario(500).predict()
+    with pytest.raises(ScenarioError, match="expects refill"):
+        refill_read_scenario(10_000).predict()

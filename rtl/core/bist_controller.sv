@@ -144,9 +144,14 @@ module bist_controller (
       bist_clear <= 1'b0;
       bist_done  <= 1'b0;
       unique case (state)
+        // Every request clears the old result, also one that run drops or ignores
         IDLE: begin
-          if (start_edge && !run) begin
-            state <= WAIT;
+          if (start_edge) begin
+            bist_pass <= 1'b0;
+            bist_fail <= 1'b0;
+            if (!run) begin
+              state <= WAIT;
+            end
           end
         end
 

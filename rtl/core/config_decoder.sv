@@ -42,6 +42,8 @@ module config_decoder (
   input  logic        bist_pass,
   input  logic        bist_fail,
   input  logic        bist_waiting,
+  input  logic        bist_active,
+  input  logic [9:0]  bist_error,        // sticky collar flags
   input  logic        clearing,
   input  logic        readout_idle,
   input  logic        sample_a_valid,
@@ -50,7 +52,7 @@ module config_decoder (
   input  logic        drop_b
 );
 
-  localparam logic [15:0] CHIP_ID = 16'hcd01;
+  localparam logic [15:0] CHIP_ID = 16'hcd02;
 
   localparam logic [7:0] CMD_WRITE = 8'h01;
   localparam logic [7:0] CMD_READ  = 8'h02;
@@ -67,6 +69,7 @@ module config_decoder (
   localparam logic [7:0] ADDR_READ_DROPS   = 8'h09;
   localparam logic [7:0] ADDR_ADC_A_DROPS  = 8'h0a;
   localparam logic [7:0] ADDR_ADC_B_DROPS  = 8'h0b;
+  localparam logic [7:0] ADDR_BIST_FLAGS   = 8'h0c;
 
   // Domain held 16 cycles, its core-side FIFO half 8 more
   localparam logic [4:0] RESET_CYCLES = 5'd24;
@@ -403,9 +406,14 @@ module config_decoder (
   logic [15:0] chip_value;
   logic [15:0] status;
   logic [1:0]  channel;
+  logic [9:0]  bist_flags;
 
   assign channel = exec_addr[2:1];
   assign status  = {9'd0, readout_idle, bist_waiting, run, clearing, bist_fail, bist_pass, bist_busy};
+
+  // The collars keep their flags until the next run clears them, which is two cycles after
+  // acceptance, so the flags are shown only during the March and after a failing run.
+  assign bist_flags = bist_error & {10{bist_active | bist_fail}};
 
   always_comb begin
     chip_value = 16'h0000;
@@ -422,6 +430,7 @@ module config_decoder (
         ADDR_READ_DROPS:  chip_value = read_drops;
         ADDR_ADC_A_DROPS: chip_value = adc_a_drops;
         ADDR_ADC_B_DROPS: chip_value = adc_b_drops;
+        ADDR_BIST_FLAGS:  chip_value = {6'd0, bist_flags};
         default:          chip_value = 16'h0000;
       endcase
     end else if (exec_addr[7:4] == 4'h1) begin

@@ -249,9 +249,10 @@ class Statements:
     HEAD = re.compile(r"^\s*(?:\(\*.*?\*\)\s*)*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(",
                       re.S)
 
-    def __init__(self, text):
+    def __init__(self, text, aliases=None):
         self.parts = text.split(";")
         self.index = {}
+        self.aliases = aliases or {}
         for number, part in enumerate(self.parts):
             match = self.HEAD.match(part)
             if match and match.group(1) not in ("module", "input", "output", "inout", "wire", "assign"):
@@ -261,6 +262,7 @@ class Statements:
         return self.HEAD.match(self.parts[self.find(name)]).group(1)
 
     def find(self, name):
+        name = self.aliases.get(name, name)
         if name not in self.index:
             raise CannotRun(f"instance {name} is not in the reference netlist")
         return self.index[name]
@@ -315,12 +317,37 @@ def stitch_partition(reference, chain, target):
     target.write_text(text)
 
 
-def stitch_chip(reference, chains, target):
+FLOP = re.compile(r"^sg13g2_s?dfr")
+
+
+def flop_aliases(netlist, reference):
+    """Reference names of the routed netlist's flops that the reference names otherwise.
+
+    A revision's ECO keeps the start database's register names, while its reference is the patched
+    synthesis, where yosys may number an unnamed register (a recoded state bit) differently, or
+    give its number to another cell. Such a flop is matched by the net that its Q output drives."""
+    routed = Netlist().read(netlist).modules["cortez_dpp"].instances
+    synthesized = Netlist().read(reference).modules["cortez_dpp"].instances
+    names = {instance.name for instance in synthesized if FLOP.match(instance.cell)}
+    by_output = {}
+    for instance in synthesized:
+        if FLOP.match(instance.cell) and instance.pins.get("Q"):
+            by_output[instance.pins["Q"][0]] = instance.name
+    aliases = {}
+    for instance in routed:
+        if FLOP.match(instance.cell) and instance.name not in names and instance.pins.get("Q"):
+            match = by_output.get(instance.pins["Q"][0])
+            if match:
+                aliases[instance.name] = match
+    return aliases
+
+
+def stitch_chip(reference, chains, target, aliases=None):
     """The chip's synthesized netlist with every chain in the routed order, lockup latches left out.
 
     Each chain starts where the RTL connects the partition's scan_in and ends where it takes its
     scan_out, as in the routed netlist."""
-    statements = Statements(reference.read_text())
+    statements = Statements(reference.read_text(), aliases)
     wires = []
     assigns = []
     for chain in chains:
@@ -388,7 +415,10 @@ def capture(args):
     stitch_partition(reference_partition, partition_chains[0], stitched[0])
     if chip:
         stitched.append(work / "reference_chip_scan.v")
-        stitch_chip(reference, chains, stitched[1])
+        aliases = flop_aliases(netlist, reference)
+        for name, alias in sorted(aliases.items()):
+            print(f"flop {name} of the routed netlist is {alias} of the synthesized one, by its output net")
+        stitch_chip(reference, chains, stitched[1], aliases)
 
     plusargs = ["+seed=1"]
     for number, chain in enumerate(chains):
@@ -420,36 +450,90 @@ def capture(args):
 
 # MEMORY BIST
 
+def flag_order(names, cells):
+    """The ten macro instances in the order of the BIST_FLAGS bits."""
+    order = [None] * 10
+    for name, cell in zip(names, cells):
+        spectra = re.search(r"u_hist(\d)\W+u_bank(\d)\W", name)
+        if cell == "RM_IHPSG13_1P_1024x32_c2_bm_bist" and spectra:
+            order[2 * int(spectra.group(1)) + int(spectra.group(2))] = name
+        elif cell == "RM_IHPSG13_1P_256x64_c2_bm_bist":
+            order[8] = name
+        elif cell == "RM_IHPSG13_1P_256x48_c2_bm_bist":
+            order[9] = name
+    if None in order or len(set(order)) != 10:
+        raise CannotRun(f"cannot place the ten SRAM macros in flag order: {order}")
+    return order
+
+
+def rtl_sources():
+    """The chip's RTL as the design file lists it."""
+    design = json.loads((ROOT / "designs" / "cortez_dpp.json").read_text())
+    sources = []
+    for pattern in design["files"]:
+        found = sorted(ROOT.glob(pattern))
+        if not found:
+            raise CannotRun(f"no RTL file matches {pattern}")
+        sources += found
+    return sources
+
+
+def fault_include(order, stuck_macro, target, hierarchical):
+    """Tasks that force and release bit 5 of each macro model's read data register."""
+    def path(name):
+        instance = name if hierarchical else net_text(name)
+        return f"dut.{instance}.i_SRAM_1P_behavioral_bm_bist.dr_r[5]"
+
+    lines = ["task automatic plant(input int macro);", "  case (macro)"]
+    lines += [f"    {bit}: force {path(name)} = 1'b1;" for bit, name in enumerate(order)]
+    lines += ["  endcase", "endtask", "", "task automatic release_fault(input int macro);", "  case (macro)"]
+    lines += [f"    {bit}: release {path(name)};" for bit, name in enumerate(order)]
+    lines += ["  endcase", "endtask", "", "task automatic plant_stuck();",
+              f"  force {path(stuck_macro)} = 1'b1;",
+              f"  $display(\"planted: bit 5 of the read data of {stuck_macro} stuck at 1\");",
+              "endtask", ""]
+    text = "\n".join(lines)
+    if not target.exists() or target.read_text() != text:
+        target.write_text(text)
+
+
 def bist(args):
     work = WORK / args.name
     work.mkdir(parents=True, exist_ok=True)
-    netlist = netlist_file(args.netlist, work, "chip")
-    partition = netlist_file(args.partition, work, "partition")
 
-    # The fault is built in and armed by +stuck, so the good and the bad run share one build.
-    macros = [instance.name for instance in Netlist().read(netlist).modules["cortez_dpp"].instances
-              if instance.cell == "RM_IHPSG13_1P_1024x32_c2_bm_bist"]
-    if len(macros) != 8:
-        raise CannotRun(f"the chip netlist has {len(macros)} spectra macros, not 8")
-    victim = sorted(macros)[-1]
+    # The faults are built in and armed by the bench, so the good and the bad run share one build
+    if args.rtl:
+        names = [f"u_hist{d}.u_bank{b}.u_macro" for d in range(4) for b in range(2)]
+        names += ["u_slow.u_delay.u_macro", "u_readout.u_fifo.u_macro"]
+        cells = ["RM_IHPSG13_1P_1024x32_c2_bm_bist"] * 8 + ["RM_IHPSG13_1P_256x64_c2_bm_bist",
+                                                             "RM_IHPSG13_1P_256x48_c2_bm_bist"]
+        design = rtl_sources()
+    else:
+        if not args.netlist or not args.partition:
+            raise CannotRun("a netlist run needs the chip netlist and --partition")
+        netlist = netlist_file(args.netlist, work, "chip")
+        partition = netlist_file(args.partition, work, "partition")
+        instances = Netlist().read(netlist).modules["cortez_dpp"].instances
+        names = [instance.name for instance in instances]
+        cells = [instance.cell for instance in instances]
+        design = [partition, netlist]
+    order = flag_order(names, cells)
+    spectra = [name for name, cell in zip(names, cells) if cell == "RM_IHPSG13_1P_1024x32_c2_bm_bist"]
+    if len(spectra) != 8:
+        raise CannotRun(f"the chip has {len(spectra)} spectra macros, not 8")
     include = work / "include"
     include.mkdir(exist_ok=True)
-    fault = (f"initial if ($test$plusargs(\"stuck\")) begin\n"
-             f"  force dut.{net_text(victim)}.i_SRAM_1P_behavioral_bm_bist.dr_r[5] = 1'b1;\n"
-             f"  $display(\"planted: bit 5 of the read data of {victim} stuck at 1\");\n"
-             f"end\n")
-    target = include / "bist_fault.svh"
-    if not target.exists() or target.read_text() != fault:
-        target.write_text(fault)
+    fault_include(order, sorted(spectra)[-1], include / "bist_fault.svh", args.rtl)
+    for bit, name in enumerate(order):
+        print(f"flag bit {bit}: {name}")
 
-    sources = [BENCHES / "bist_tb.sv", BENCHES / "clock_gates.sv", cell_library()] + macro_models() + \
-        [partition, netlist]
+    sources = [BENCHES / "bist_tb.sv", BENCHES / "clock_gates.sv", cell_library()] + macro_models() + design
     binary = verilate("bist_tb", sources, work, ["FUNCTIONAL"], include)
     plusargs = ["+limit=50000"] + (["+stuck"] if args.stuck else [])
     log = work / ("sim_stuck.log" if args.stuck else "sim.log")
     lines, output = simulate([binary] + plusargs, log, 3600, "BIST")
     for line in output.splitlines():
-        if line.startswith(("planted", "FIGURE")):
+        if line.startswith(("planted", "FIGURE", "run ", "request ", "macro ")):
             print(line)
     for line in lines:
         print(line)
@@ -503,9 +587,10 @@ def main():
     capture_parser.add_argument("--name", default="capture")
     capture_parser.set_defaults(run=capture)
 
-    bist_parser = checks.add_parser("bist", help="memory BIST on the chip netlist")
-    bist_parser.add_argument("netlist", help="chip netlist or database")
-    bist_parser.add_argument("--partition", required=True, help="partition netlist or database")
+    bist_parser = checks.add_parser("bist", help="memory BIST on the chip netlist, a fault in each macro")
+    bist_parser.add_argument("netlist", nargs="?", help="chip netlist or database")
+    bist_parser.add_argument("--partition", help="partition netlist or database")
+    bist_parser.add_argument("--rtl", action="store_true", help="run the bench on the chip's RTL instead")
     bist_parser.add_argument("--stuck", action="store_true", help="stick one read data bit of a bank")
     bist_parser.add_argument("--name", default="bist")
     bist_parser.set_defaults(run=bist)

@@ -125,8 +125,8 @@ module reset_x_tb;
     if (errors)
       $display("RESET FAIL %0d unknown control outputs in %0d checked cycles%s", errors, checked,
                skip_reset ? " (rst_n never asserted)" : "");
-    else if (words != 2 || response[0] !== 16'h4000 || response[1] !== 16'hcd01)
-      $display("RESET FAIL %0d words on the link, expected the read response 4000 cd01", words);
+    else if (words != 2 || response[0] !== 16'h4000 || response[1] !== 16'hcd02)
+      $display("RESET FAIL %0d words on the link, expected the read response 4000 cd02", words);
     else if (out_clk_edges < CYCLES_AFTER / 2)
       $display("RESET FAIL out_clk made %0d edges in %0d cycles after reset", out_clk_edges,
                CYCLES_AFTER);

@@ -6,7 +6,15 @@ Cortez-DPP is a four-channel digital pulse processor for energy-dispersive X-ray
 
 The specification is in `doc/plan.rst` (processing, architecture, budgets and floorplan) and `doc/interface.rst` (pins, packets and registers), with the design review in `doc/design_review.rst`.
 
-## Release 1.1 (revision 2)
+## Release 2.0 (in progress)
+
+Release 2.0 is a full rebuild of revision 2's function from RTL with clock gating, aimed at 20% less power on the workload at both levels (chip at most 66.0 mW, partition at most 7.5 mW) with every other target unchanged (`doc/plan.rst`, Release 2.0). The tree now holds revision 2's sources: the patch of release 1.1 is folded into the RTL, the benches, the reference model and its cases, and the netlist benches, and `make signoff` builds and signs off this tree's design only. Release 2.0 is not signed off yet. Its open items stand in `tb/pending`.
+
+## Releases 1.1 and 1.0
+
+Both earlier releases are built from commit 9ed809b by one `make signoff` in a clean clone of that commit, which took 3 h 01 min on 15 cores (run 4 of `runs/top_signoff.rst`). It builds release 1.0 from its sources, signs it off at both levels, then runs revision 2's ECO on that build and signs off release 1.1. The figures below are those of run 4.
+
+### Release 1.1 (revision 2)
 
 Release 1.1 is revision 2 of the chip, made by a functional ECO on release 1.0's routed database. Its design is that of commit b126278: release 1.0's sources with `eco/rev2.patch` applied. Both releases come from one uninterrupted `make signoff` of b126278 from a clean clone, with build/ a link to an empty folder under /var/cache and no other tree beside the clone, on 15 cores. It built release 1.0 and signed it off at both levels, then ran revision 2's ECO on that build and signed it off, and ended with exit 0 after 3 h 01 min (run 4 of `runs/top_signoff.rst`). Every sign-off run gave SIGNOFF PASS, and every own check, netlist simulation, view read-back, pin list check and strict antenna check passed at both releases. `signoff run --release` then passed on that build for the partition (28 checks), release 1.0's chip (30 checks) and revision 2 (31 checks), each with its record of `runs/signoff.csv`. The lock check had nothing to compare in a clone without the lock beside it, and `signoff run --only lock` of the same commit from a tree beside the lock passed at both levels. `runs/signoff.csv` as that run wrote it is the committed file. Every figure in the table comes from run 4, but for the second figure of the mutants row.
 
@@ -28,17 +36,17 @@ Release 1.1 is revision 2 of the chip, made by a functional ECO on release 1.0's
 | Mutants caught, chip all / control | 85% / 70% | 90% / 90% in run 4 (93.3% / 90% with the bench of eb35a59) | sign-off mutants |
 | Power on the workload | | 82.2 mW | sign-off power |
 
-### What changed from release 1.0
+#### What changed from release 1.0
 
 In release 1.0 the BIST result pins cleared only when a run started. A second request that waited behind the readout, was dropped because `run` was set, or was ignored because `run` was already set, therefore still showed the previous pass 22,000 cycles after its edge, and the pins gave only the OR of the ten collar flags. In revision 2 every request seen while the controller is idle clears `bist_pass`, `bist_fail` and `STATUS` bits 1 and 2. A new register `BIST_FLAGS` (0x0c) shows the ten flags of the current or failing run only, and `ID` reads 0xcd02 (`doc/interface.rst`, Memory BIST; `doc/test_procedures.rst`; design review rows R1 to R6). The ECO (`flow/cortez_dpp/rev2`, record `runs/rev2_eco.rst`) copies the fan-in cones of the twelve changed registers from the patched synthesis into release 1.0's routed database. It moves and resizes no start cell, repairs only the patch's own nets and reuses the partition, its GDS and views unchanged. Revision 2 has its own sign-off configuration, `signoff/cortez_dpp_rev2.toml`, with the same locked limits, a frozen table against release 1.0's database and goals on cells moved and added.
 
-### Later commits and open items
+#### Later commits and open items
 
 Later commits change no design file. Commits 8769000 and d6818aa extend two bench runs of the patch (`fast_adc`, `registers`) and the reference model that predicts them, which catch three more mutants (chip 29, partition 2 and 16; `doc/design_review.rst`, Surviving mutants), and CI runs the partition's mutants on revision 2's copy too (93.3% / 90% there, against release 1.0's 86.7% / 90%). `make signoff-rev2` at eb35a59, on run 4's build of release 1.0, then repeated revision 2 with the extended bench (66 min): SIGNOFF PASS for the partition in the copy and for revision 2 with the same figures as above, chip mutants 93.3% / 90%, every own check, netlist simulation, view read-back, the pin list and the strict antenna check passing, and `signoff run --release` passed with 31 checks (26 min). The rest change records and documents.
 
 Open in release 1.1: partition mutant 90 (the slow shaper's guard against captures written before an L or G change) has no test, since the interface does not fix the delay from the command pins to the register. The worst setup path moved from the output link to a dwell counter (+0.295 ns against release 1.0's +0.382 ns), because the ECO routes the 288 clock trunk and tree nets again before each later detailed routing; their cells, places and sinks are unchanged. The open items of release 1.0 below stand.
 
-## Release 1.0
+### Release 1.0
 
 Release 1.0 is the design of commit 9ddfb84. Commit b126278 keeps its RTL, benches, flow scripts and sign-off configurations as they are, and its Makefile adds revision 2's targets. Its first build began as one `make signoff` from a clean checkout of 4892a9a, stopped in the chip's ECO, which then changed (9ddfb84 changes only the ECO script), and `make signoff-eco` at 9ddfb84 finished it (run 3 of `runs/top_signoff.rst`). `signoff run --release` passed at both levels on that build. Run 4, the uninterrupted `make signoff` of b126278 described above, rebuilt release 1.0 from the sources and gave every figure below again to the last digit that each check prints, and `signoff run --release` passed on it at both levels. Hand-off: `doc/integration.rst`, `doc/test_procedures.rst`, `doc/pin_list.rst`, and the views of `make views`.
 
@@ -58,7 +66,7 @@ Release 1.0 is the design of commit 9ddfb84. Commit b126278 keeps its RTL, bench
 | Power on the workload | | chip 82.2 mW with the four partitions (9.35 mW each) | sign-off power |
 | Die | from the pad count and 53% | 3,050 x 2,600 um | `doc/plan.rst` |
 
-The pending list `signoff/pending` is empty. Open: pattern generation has not been run, so the chip has no fault coverage figure; hold at the SRAM data pins is met by delay cells at the pins' edge rather than near the launching registers; figures at the fast corner through an SRAM rest on the kit's -55 C view (estimates). The RTL is frozen (see `doc/plan.rst`, RTL freeze).
+At release 1.0 the pending list was empty. Open: pattern generation has not been run, so the chip has no fault coverage figure; hold at the SRAM data pins is met by delay cells at the pins' edge rather than near the launching registers; figures at the fast corner through an SRAM rest on the kit's -55 C view (estimates). The RTL is frozen (see `doc/plan.rst`, RTL freeze).
 
 ## Building and testing
 
@@ -66,14 +74,13 @@ The project needs the machine's EDA tools on the path: `signoff` (the project's 
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model tests, the `histogram_bank` unit bench, `signoff run --only lock,design,bench,mutants,coverage` at both levels, for release 1.0 from the tree and for revision 2 from its copy, revision 2's model tests and RTL BIST bench, the partition through global placement, `signoff run --early` at both levels and the floorplan check with its bad-input case |
+| `make test` | the test command: model tests, the `histogram_bank` unit bench, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the RTL BIST bench with a fault in each macro, the partition through global placement, `signoff run --early` at both levels and the floorplan check with its bad-input case |
 | `make model` | the Murphi models of the bank handshake and the read-modify-write pipeline (needs the `rumur` package) |
 | `make channel-final`, `make channel-abstract` | the partition to GDS, and its LEF and Liberty views, one corner per session |
 | `make top-place`, `make top-final`, `make top-eco`, `make top-gds` | the chip through placement, to the routed database, through the post-route ECO, and to the GDS with seal ring and fill |
-| `make signoff` | both levels to GDS (the chip through its three ECO passes), the whole sign-off run at both levels with `--record`, the own checks, the netlist simulations, the hand-off views, the pin list check and the antenna check, then revision 2 as `make signoff-rev2` does (3 h 01 min for commit b126278 on 15 cores) |
+| `make signoff` | both levels to GDS (the chip through its three ECO passes), the whole sign-off run at both levels with `--record`, the own checks, the netlist simulations, the hand-off views, the pin list check and the antenna check |
 | `make signoff-eco` | the three ECO passes again from the chip's routed base, and every later step of `make signoff` |
-| `make signoff-rev2` | revision 2 on an existing build of release 1.0: the patched copy, its synthesis, the ECO, the partition's and the chip's sign-off, own checks, netlist simulations, views and pin list inside the copy (also the last part of `make signoff`) |
-| `make rev2-tree`, `make -C build/rev2 rev2-eco` | the patched copy of the tree, and the ECO's stages run inside it |
+| `make sim-bist-rtl` | the BIST bench on the RTL with a fault planted in each macro in turn, and its stuck-bit case |
 | `make views`, `make views-check` | hand-off views of both levels in build/views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC per mode, scan chain order) and their read-back |
 | `make pin-list`, `make pin-list-check` | `doc/pin_list.rst` from the routed chip, and its check against the interface document |
 | `make own-checks`, `make own-checks-bad` | flat timing across both levels, clock insertion and skew over both levels, chip utilization, grid current density and summed drop, and their bad-input cases (with the antenna check's) |
