@@ -287,6 +287,22 @@ grid-current-bad:
 	$(PYTHON_EXE) scripts/grid_current.py --top-run tests/cases/grid_bad/top --channel-run tests/cases/grid_bad/channel \
 	  --expect-fail density/top,drop/VDD
 
+# POWER TABLE
+# Sign-off's per-instance power of both levels by kind, hierarchy and register group. The rows
+# must add up to each level's power_mw. The bad case pairs the chip with another partition run.
+POWER_CHIP_RUN ?= $(TOP_SIGNOFF)
+POWER_PARTITION_RUN ?= $(CHANNEL_SIGNOFF)
+.PHONY: power-table power-table-bad
+power-table:
+	$(PYTHON_EXE) scripts/power_table.py --chip-run $(POWER_CHIP_RUN) --partition-run $(POWER_PARTITION_RUN) \
+	  --out $(CHECKS_DIR)/power_table.rst
+
+power-table-bad:
+	$(PYTHON_EXE) scripts/power_table.py --chip-run tests/cases/power_table/chip \
+	  --partition-run tests/cases/power_table/channel > /dev/null
+	$(PYTHON_EXE) scripts/power_table.py --chip-run tests/cases/power_table/chip \
+	  --partition-run tests/cases/power_table/channel_other --expect-fail total
+
 # NETLIST SIMULATIONS
 # Scan shift through every chain, scan capture, memory BIST and the four-state reset check, on
 # the partition's routed database and the chip's. SIM_TOP may name an earlier stage, such as

@@ -48,6 +48,7 @@ step flow make ci-flow NUM_CORES="$jobs"
 step floorplan_check_bad_input make floorplan-check-bad
 step own_checks_bad_inputs make own-checks-bad CHECKS_DIR=build/checks_bad
 step views_check_bad_inputs make views-check-bad
+step power_table_bad_input make power-table-bad
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
