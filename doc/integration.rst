@@ -220,7 +220,7 @@ Both figures are sign-off's power check on the final netlists with their extract
 
 - glitch power is left out, since the activity comes from a simulation without delays;
 - the partition's figure is that of ``u_channel0`` (150 kcps), and the chip counts each of the four partitions with it, so 37.4 mW of the 82.2 mW are partitions;
-- the figure is not split by supply. Sign-off splits it by kind: SRAM macros 44.7 mW, sequential cells 14.9 mW, clock network 12.8 mW, pads 8.6 mW and combinational cells 1.3 mW.
+- the figure is not split by supply. By kind, the four partitions take 37.4 mW, the pads 8.6 mW and the ten SRAMs 7.3 mW (2.9 mW of it the delay SRAM), and the top's own cells 29.0 mW: flip-flops and latches 14.9 mW, clock network 12.8 mW and combinational cells 1.3 mW. Sign-off's macro class of 44.7 mW holds the partitions and the SRAMs together. By hierarchy, the top's clock tree takes 12.7 mW, ``u_slow`` 6.0 mW with the delay SRAM, ``u_dwell`` 3.1 mW, each ``histogram_bank`` 2.1 mW with its two SRAMs, ``u_config`` 1.5 mW and every other unit less. In a partition the clock network takes 4.7 mW of the 9.35 mW, its flip-flops 4.0 mW and its combinational cells 0.7 mW. These splits are from revision 2's sign-off on the build of release 1.1 (run record Release 1.1 power table).
 
 For the board's ``IOVDD`` budget, the link outputs dominate. As a derivation, not a run figure: ``out_clk`` into 10 pF at 3.3 V and 50 MHz takes C V\ :sup:`2` f = 5.4 mW, and so does each data pin that changes on every word. At full link rate the 18 link outputs therefore take about 50 mW with random data and at most 98 mW.
 
