@@ -47,10 +47,20 @@ export PRE_IO_PLACEMENT_TCL = flow/dpp_channel/pins.tcl
 export POST_DETAIL_PLACE_TCL = flow/dpp_channel/place.tcl
 
 # CLOCK TREE
-# IHP's fanout limit of 8 binds the tree too.
+# IHP's fanout limit of 8 binds the tree too. Left to choose, the tree builder
+# takes sg13g2_buf_16 throughout, whose internal power made the clock network
+# 4.1 of the partition's 9.35 mW in release 1.1. Leaf clusters of at most eight
+# flops within 50 um are driven by sg13g2_buf_2, the levels above by buf_4, and
+# buf_8 only where a long wire needs it. CTS_ARGS replaces the flow's own
+# arguments, so the cluster settings are repeated here.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+  -tree_buf sg13g2_buf_4 -sink_clustering_buffer sg13g2_buf_2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/dpp_channel/clock.tcl
 export SETUP_SLACK_MARGIN = 0.1
