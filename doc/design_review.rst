@@ -132,7 +132,7 @@ Second review
 Revision 2 review
 -----------------
 
-Revision 2 (see Cortez-DPP interface, section Memory BIST) was reviewed in the same way before the patch was written, against release 1.0's RTL, its test cases, its ECO script and the frozen check. Revision 2's bench runs come from the patched copy of the tree (``make rev2-tree``, ``build/rev2``), where CI runs them with mutants and coverage.
+Revision 2 (see Cortez-DPP interface, section Memory BIST) was reviewed in the same way before the patch was written, against release 1.0's RTL, its test cases, its ECO script and the frozen check. Release 1.1 ran revision 2's bench from a patched copy of the tree. Since release 2.0 the patch is part of the tree, and the ECO rows below (R3, R4, R6) describe release 1.1, which is built from commit 9ed809b.
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +152,7 @@ Revision 2 (see Cortez-DPP interface, section Memory BIST) was reviewed in the s
      - Run 1 fails in one macro, and the next request waits behind a low ``out_ready`` and is then dropped by ``run``. The pins read 0 0 while a flags register would still show the old bit. After a pass it would read 0, which a host takes as all ten macros good, and the collars clear two cycles after the request is accepted.
      - serious
      - ``BIST_FLAGS`` never shows a flag of an earlier run: live flags while the macros are in BIST mode, the failing run's flags after it, 0 otherwise (the flags gated with ``bist_active`` or ``bist_fail``).
-     - bench ``bist`` and ``bist_requests``: reads after reset, in WAIT, after a drop, as a run starts, during the March and after a pass, all 0 since the sign-off bench plants no fault; ``make rev2-sim-bist-rtl`` and the netlist BIST simulation of revision 2: a fault in each of the ten macros in turn shows exactly its own bit, live and held, and bursts of reads as each run starts read 0
+     - bench ``bist`` and ``bist_requests``: reads after reset, in WAIT, after a drop, as a run starts, during the March and after a pass, all 0 since the sign-off bench plants no fault; ``make sim-bist-rtl`` (``make rev2-sim-bist-rtl`` at release 1.1) and the netlist BIST simulation: a fault in each of the ten macros in turn shows exactly its own bit, live and held, and bursts of reads as each run starts read 0
    * - R3
      - A patch of RTL and testbench alone leaves ID ``0xcd01`` and the old pin behaviour in the reference model, its cases and the netlist benches, so the register case, the BIST case and the four-state reset check fail, and the netlist script reads its benches from the unpatched tree.
      - serious
@@ -173,6 +173,46 @@ Revision 2 (see Cortez-DPP interface, section Memory BIST) was reviewed in the s
      - minor
      - The function needs no new flop as written; one that is needed joins a leaf with fewer than eight loads and is listed as an exception with its reason.
      - the patch's synthesis adds no flop (``runs/rev2_eco.rst``); revision 2's frozen check and electrical check
+
+Release 2.0 review
+------------------
+
+Release 2.0 (see Cortez-DPP plan, section Release 2.0) was reviewed against the whole plan, the requirements, the kit's clock gate and sign-off's rules before the RTL was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - The SRAMs and pads keep 15.9 mW, since the function and its accesses are unchanged. With each partition cut 20% to 7.48 mW and the top's own logic 20% to 23.2 mW, the chip draws 69.0 mW against the goal of 66.
+     - serious
+     - The top's own logic gets a budget of at most 20.1 mW with the partitions at 7.5 mW, and release 1.1's power table is checked against it before the rebuild.
+     - ``make power-table`` on release 1.1's sign-off runs (``runs/power_release_1_1.rst``): top's own logic 28.971 mW, of which up to 9.1 mW of flops and 4.8 mW of leaf buffers lie in groups that change in under 1% of cycles; sign-off power and goals at both levels of release 2.0
+   * - P2
+     - The kit's only gate, ``sg13g2_slgcp_1``, has one size. Into eight flop clock pins and 100 um of wire its output rises in about 0.16 ns, over the 0.15 ns clock pin slew, and a group spread over 1.6 mm (the ten collars) under one gate cannot be balanced.
+     - minor
+     - A gate drives one clock buffer or at most five close flops, a spread group gets one gate per placed cluster, and that stage counts in the enable budget and the insertion delay.
+     - sign-off ``clocks`` and ``electrical`` at both levels; ``make clock-tree`` over both levels
+   * - P3
+     - Gated ``sample_data`` registers clocked 0.4 ns after the ungated ``dwell_`` port registers meet the 0.7 ns skew limit but fail sign-off's port window of about 0.2 to 0.3 ns.
+     - minor
+     - Port registers of a partition and the output link's registers are not gated.
+     - sign-off ``clocks`` (port skew) at both levels; ``make flat-timing``
+   * - P4
+     - A gated register that keeps ``if (load)`` has a hold branch that no functional run takes, which costs branch coverage, and a stuck-at-1 enable then changes only power, so no bench sees it.
+     - minor
+     - Gated registers are written without an enable of their own, so the gate is the load enable and the locked bench sees an enable fault.
+     - sign-off ``coverage`` and ``mutants`` on the locked bench at both levels
+   * - P5
+     - With ``run`` set and the pins at 1 0, a request edge must clear the pins. A controller gated on ``bist_active`` misses the edge and keeps 1 0, and a ``RESET`` bit gated on the decoder's write strobe never clears itself.
+     - minor
+     - Gates use each group's full load condition. The edge detector, result pins, ``STATUS``, the self-clearing reset bits and the counters are gated with their full enable or not at all, and the expected saving leaves them out.
+     - locked bench runs ``bist_requests``, ``domain_reset`` and ``resets`` at both levels; netlist BIST and reset simulations
 
 Surviving mutants
 -----------------

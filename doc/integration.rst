@@ -295,7 +295,7 @@ Revision 2
 
 Revision 2 is a functional ECO on release 1.0 with the same pins, pads, outline, floorplan, clock tree and partition. It changes the BIST result and adds a register (Cortez-DPP interface, section Memory BIST): every BIST request seen while the controller is idle clears ``bist_pass``, ``bist_fail`` and ``STATUS`` bits 1 and 2, ``BIST_FLAGS`` at ``0x0c`` shows which macro failed, and ``ID`` reads ``0xcd02``. A tester or host tells the revisions apart by ``ID``. Board timing, power and the hand-off views keep release 1.0's form, and revision 2's own sign-off figures are in the README and ``runs/rev2_eco.rst``.
 
-Its sources are release 1.0's with ``eco/rev2.patch`` applied. ``make rev2-tree`` writes that copy to ``build/rev2``, and ``make signoff`` writes revision 2's hand-off views to ``build/rev2/build/views`` and reads them back there.
+Releases 1.0 and 1.1 are built from commit 9ed809b, whose ``make signoff`` builds both (3 h 01 min on 15 cores). There, revision 2's sources are release 1.0's with the patch of that commit applied to a copy of the tree. Release 2.0 rebuilds revision 2's function from its own sources, which hold the patch, with the same pins, registers and ``ID``.
 
 Known limitations
 -----------------

@@ -174,7 +174,7 @@ Runs
 
 ``make sim-bist`` runs the chip's testbench for BIST on the routed netlist of the chip's ECO database with the routed partition, using the kit's SRAM and pad models without delays. It resets the chip with every clock running, gives a 100 ns pulse on ``bist_start`` and waits up to 50,000 core cycles. It ended with ``bist_pass`` after 21,428 core cycles and held the result for 200 cycles (the clean-checkout run of release 1.0, ``runs/top_signoff.rst``). ``make sim-bist-bad`` forces bit 5 of one spectra macro's read data to 1 during the same run and must end in a failure. Each planted fault of the netlist simulations was caught in the first full pass (run record Chip first full pass).
 
-Revision 2's simulation, run by ``make signoff`` on revision 2's routed netlist inside its patched copy, reads the registers over the command link as well. After a passing run ``BIST_FLAGS`` reads 0, a request with ``run`` set clears the pins, and then a fault planted in each of the ten macros in turn (bit 5 of its read data stuck at 1) ends in ``bist_fail`` with exactly that macro's bit in ``BIST_FLAGS``, both while the March runs and after it, and reads while each request starts return 0. On the development build of revision 2 (``runs/rev2_eco.rst``) the fault-free run gave ``bist_pass`` after 21,429 cycles and each faulty run ``bist_fail`` after 20,504 to 21,469 cycles. ``make -C build/rev2 rev2-sim-bist-rtl`` runs the same bench on revision 2's RTL in CI.
+Revision 2's simulation, run by ``make signoff`` on revision 2's routed netlist inside its patched copy, reads the registers over the command link as well. After a passing run ``BIST_FLAGS`` reads 0, a request with ``run`` set clears the pins, and then a fault planted in each of the ten macros in turn (bit 5 of its read data stuck at 1) ends in ``bist_fail`` with exactly that macro's bit in ``BIST_FLAGS``, both while the March runs and after it, and reads while each request starts return 0. On the development build of revision 2 (``runs/rev2_eco.rst``) the fault-free run gave ``bist_pass`` after 21,429 cycles and each faulty run ``bist_fail`` after 20,504 to 21,469 cycles. ``make sim-bist-rtl`` runs the same bench on the RTL in CI.
 
 The simulation has no delays. The timing of the run rests on sign-off's ``bist`` mode, which uses the functional constraints and passed in the same run at every corner, with setup +0.382 ns (slow) and hold +0.100 ns (fast), and with every electrical item.
 
