@@ -206,8 +206,6 @@ module dwell_control (
       opened        <= 1'b0;
       current_entry <= '0;
       want          <= 1'b0;
-      pixel_number  <= '0;
-      lost          <= '0;
       closing       <= 1'b0;
     end else begin
       advance_prev  <= pixel_advance_sync;
@@ -217,8 +215,32 @@ module dwell_control (
       opened        <= opened_next;
       current_entry <= current_next;
       want          <= want_next;
-      lost          <= lost_next;
       closing       <= (closing & ~close_now) | (stop_run & (lost_next != '0));
+    end
+  end
+
+  // PIXEL NUMBER AND LOST COUNT
+  // Both change only when a run starts, a dwell ends, an entry is allocated or a pixel is
+  // lost. This gate and the ones below also open during reset, so that a simulation that
+  // starts with rst_n already low still loads the reset values.
+  logic pixel_load;
+  logic pixel_clk;
+
+  assign pixel_load = start_run | end_dwell | allocate | lost_pixel;
+
+  clock_gate u_pixel_gate (
+    .clk         (clk),
+    .enable      (pixel_load | ~rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (pixel_clk)
+  );
+
+  always_ff @(posedge pixel_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel_number <= '0;
+      lost         <= '0;
+    end else begin
+      lost <= lost_next;
       if (start_run) begin
         pixel_number <= '0;
       end else begin
@@ -326,33 +348,55 @@ module dwell_control (
   end
 
   // TIME COUNTERS
+  // Counter 0 is the dwell time and counters 1 to 4 the live times. The low byte counts on
+  // the free clock, and the upper bits load only at a boundary or a carry out of the low byte.
+  localparam int LOW_BITS = 8;
+
   logic                  boundary;
   logic                  count_dwell;
-  logic [CHANNELS-1:0]   count_live;
-  logic [TIME_WIDTH-1:0] dwell_time;
-  logic [TIME_WIDTH-1:0] live_time [CHANNELS];
+  logic [CHANNELS:0]     count;
+  logic [TIME_WIDTH-1:0] time_count [CHANNELS+1];
 
   assign boundary    = boundary_pipe[ALIGN_CYCLES];
   assign count_dwell = ~blank_pipe[ALIGN_CYCLES];
-  assign count_live  = {CHANNELS{count_dwell}} & ~dead_q;
+  assign count       = {{CHANNELS{count_dwell}} & ~dead_q, count_dwell};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      dwell_time <= '0;
-      for (int c = 0; c < CHANNELS; c++) begin
-        live_time[c] <= '0;
-      end
-    end else if (boundary) begin
-      dwell_time <= TIME_WIDTH'(count_dwell);
-      for (int c = 0; c < CHANNELS; c++) begin
-        live_time[c] <= TIME_WIDTH'(count_live[c]);
-      end
-    end else begin
-      dwell_time <= dwell_time + TIME_WIDTH'(count_dwell);
-      for (int c = 0; c < CHANNELS; c++) begin
-        live_time[c] <= live_time[c] + TIME_WIDTH'(count_live[c]);
+  for (genvar k = 0; k <= CHANNELS; k++) begin : g_time
+    logic [LOW_BITS-1:0]          low_q;
+    logic [TIME_WIDTH-1:LOW_BITS] high_q;
+    logic                         carry;
+    logic                         high_clk;
+
+    assign carry = count[k] & (&low_q);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        low_q <= '0;
+      end else if (boundary) begin
+        low_q <= LOW_BITS'(count[k]);
+      end else begin
+        low_q <= low_q + LOW_BITS'(count[k]);
       end
     end
+
+    clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (boundary | carry | ~rst_n),
+      .test_enable (scan_enable),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge high_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        high_q <= '0;
+      end else if (boundary) begin
+        high_q <= '0;
+      end else begin
+        high_q <= high_q + 1'b1;
+      end
+    end
+
+    assign time_count[k] = {high_q, low_q};
   end
 
   // QUEUE ENTRY STORAGE
@@ -394,9 +438,9 @@ module dwell_control (
           live_q[c] <= '0;
         end
       end else begin
-        dwell_q <= dwell_time;
+        dwell_q <= time_count[0];
         for (int c = 0; c < CHANNELS; c++) begin
-          live_q[c] <= live_time[c];
+          live_q[c] <= time_count[c+1];
         end
       end
     end
@@ -490,8 +534,8 @@ module dwell_control (
   assign header_only  = ~entry_owned[head[1:0]];
 
   // HEADER WORDS
-  // Words 1 to 18 of the head entry are copied into flops every cycle, so the link's select
-  // reads them through one mux. The copy trails the queue by a cycle. That is safe because an
+  // Words 1 to 18 of the head entry are copied into flops, so the link's select reads them
+  // through one mux. The copy trails the queue by a cycle. That is safe because an
   // entry is final before the readout pointer passes it, and word 0 comes from the flags
   // directly, since a header can start in the cycle after the head moves.
   logic [1:0]          head_entry;
@@ -519,7 +563,27 @@ module dwell_control (
     end
   end
 
+  // The copy can differ from the queue only in the cycle after the head moves or an entry is
+  // written, so a registered flag of those events opens its clock.
+  logic head_refresh;
+  logic head_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_refresh <= 1'b0;
+    end else begin
+      head_refresh <= header_pop | allocate | snapshot_pipe[ALIGN_CYCLES];
+    end
+  end
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_refresh | ~rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       head_words <= '0;
     end else begin
