@@ -216,13 +216,24 @@ module cmd_receiver (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The byte fields change only with a pop. Their gate also opens during reset, so that a
+  // simulation that starts with rst_n already low still loads the reset values.
+  logic byte_clk;
+
+  clock_gate u_byte_gate (
+    .clk         (clk),
+    .enable      (pop | ~rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (byte_clk)
+  );
+
+  always_ff @(posedge byte_clk or negedge rst_n) begin
     if (!rst_n) begin
       byte_start <= 1'b0;
       byte_end   <= 1'b0;
       byte_bad   <= 1'b0;
       byte_data  <= '0;
-    end else if (pop) begin
+    end else begin
       byte_start <= read_entry[10];
       byte_end   <= read_entry[9];
       byte_bad   <= read_entry[8];

@@ -103,33 +103,71 @@ module config_decoder (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_packet <= 1'b0;
-      count     <= '0;
-      command   <= '0;
-      address   <= '0;
-      data_high <= '0;
-      data_low  <= '0;
-      parity    <= '0;
     end else if (byte_valid) begin
-      if (byte_start || in_packet) begin
-        count  <= total;
-        parity <= parity_all;
-      end
       if (byte_start) begin
         in_packet <= 1'b1;
-        command   <= byte_data;
-      end else if (in_packet) begin
-        unique case (count)
-          3'd1:    address   <= byte_data;
-          3'd2:    data_high <= byte_data;
-          3'd3:    data_low  <= byte_data;
-          default: ;
-        endcase
       end
       if (byte_end) begin
         in_packet <= 1'b0;
       end
     end
   end
+
+  // Each packet field has its own gated clock, opened by the byte that it takes
+  logic       count_load;
+  logic [3:0] field_load;               // command, address, data high, data low
+  logic       count_clk;
+  logic [7:0] field [4];
+
+  assign count_load    = byte_valid & (byte_start | in_packet);
+  assign field_load[0] = byte_valid & byte_start;
+  assign field_load[1] = byte_valid & ~byte_start & in_packet & (count == 3'd1);
+  assign field_load[2] = byte_valid & ~byte_start & in_packet & (count == 3'd2);
+  assign field_load[3] = byte_valid & ~byte_start & in_packet & (count == 3'd3);
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_load | ~rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count  <= '0;
+      parity <= '0;
+    end else begin
+      count  <= total;
+      parity <= parity_all;
+    end
+  end
+
+  for (genvar f = 0; f < 4; f++) begin : g_field
+    logic       field_clk;
+    logic [7:0] field_q;
+
+    clock_gate u_field_gate (
+      .clk         (clk),
+      .enable      (field_load[f] | ~rst_n),
+      .test_enable (scan_enable),
+      .gated_clk   (field_clk)
+    );
+
+    always_ff @(posedge field_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        field_q <= '0;
+      end else begin
+        field_q <= byte_data;
+      end
+    end
+
+    assign field[f] = field_q;
+  end
+
+  assign command   = field[0];
+  assign address   = field[1];
+  assign data_high = field[2];
+  assign data_low  = field[3];
 
   // EXECUTE STAGE
   logic        exec_write;
@@ -145,13 +183,12 @@ module config_decoder (
   assign end_data    = {data_high, data_low};
   assign end_channel = (end_address[7:6] == 2'b01);
 
+  // The channel bus registers drive partition ports and stay on the free clock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       exec_write <= 1'b0;
       exec_read  <= 1'b0;
       exec_error <= 1'b0;
-      exec_addr  <= '0;
-      exec_data  <= '0;
       reg_write  <= '0;
       reg_addr   <= '0;
       reg_wdata  <= '0;
@@ -163,11 +200,30 @@ module config_decoder (
         reg_write[c] <= packet_end && write_ok && end_channel && (end_address[5:4] == 2'(c));
       end
       if (packet_end && (write_ok || read_ok)) begin
-        exec_addr <= end_address;
-        exec_data <= end_data;
         reg_addr  <= end_address[3:0];
         reg_wdata <= end_data;
       end
+    end
+  end
+
+  // Address and data load at every packet end, since they are used only in the cycle of
+  // exec_write or exec_read. The packet checks would make too deep an enable.
+  logic exec_clk;
+
+  clock_gate u_exec_gate (
+    .clk         (clk),
+    .enable      (packet_end | ~rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (exec_clk)
+  );
+
+  always_ff @(posedge exec_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      exec_addr <= '0;
+      exec_data <= '0;
+    end else begin
+      exec_addr <= end_address;
+      exec_data <= end_data;
     end
   end
 
@@ -326,25 +382,70 @@ module config_decoder (
 
   assign read_drop = exec_read & read_busy;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each counter runs on its own gated clock, which opens for a counted event below saturation.
+  // They are written out one by one, so that coverage shows each counter that a run never steps.
+  logic cmd_errors_clk;
+  logic read_drops_clk;
+  logic adc_a_drops_clk;
+  logic adc_b_drops_clk;
+
+  clock_gate u_cmd_errors_gate (
+    .clk         (clk),
+    .enable      ((exec_error & ~&cmd_errors) | ~rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (cmd_errors_clk)
+  );
+
+  clock_gate u_read_drops_gate (
+    .clk         (clk),
+    .enable      ((read_drop & ~&read_drops) | ~rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (read_drops_clk)
+  );
+
+  clock_gate u_adc_a_drops_gate (
+    .clk         (clk),
+    .enable      ((drop_a & ~&adc_a_drops) | ~rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (adc_a_drops_clk)
+  );
+
+  clock_gate u_adc_b_drops_gate (
+    .clk         (clk),
+    .enable      ((drop_b & ~&adc_b_drops) | ~rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (adc_b_drops_clk)
+  );
+
+  always_ff @(posedge cmd_errors_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cmd_errors  <= '0;
-      read_drops  <= '0;
+      cmd_errors <= '0;
+    end else begin
+      cmd_errors <= cmd_errors + 16'd1;
+    end
+  end
+
+  always_ff @(posedge read_drops_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_drops <= '0;
+    end else begin
+      read_drops <= read_drops + 16'd1;
+    end
+  end
+
+  always_ff @(posedge adc_a_drops_clk or negedge rst_n) begin
+    if (!rst_n) begin
       adc_a_drops <= '0;
+    end else begin
+      adc_a_drops <= adc_a_drops + 16'd1;
+    end
+  end
+
+  always_ff @(posedge adc_b_drops_clk or negedge rst_n) begin
+    if (!rst_n) begin
       adc_b_drops <= '0;
     end else begin
-      if (exec_error && cmd_errors != 16'hffff) begin
-        cmd_errors <= cmd_errors + 16'd1;
-      end
-      if (read_drop && read_drops != 16'hffff) begin
-        read_drops <= read_drops + 16'd1;
-      end
-      if (drop_a && adc_a_drops != 16'hffff) begin
-        adc_a_drops <= adc_a_drops + 16'd1;
-      end
-      if (drop_b && adc_b_drops != 16'hffff) begin
-        adc_b_drops <= adc_b_drops + 16'd1;
-      end
+      adc_b_drops <= adc_b_drops + 16'd1;
     end
   end
 
@@ -355,23 +456,53 @@ module config_decoder (
   logic [31:0] samples_b;
   logic [63:0] samples_high;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      samples_a <= '0;
-      samples_b <= '0;
-    end else begin
-      if (fifo_reset[0]) begin
-        samples_a <= '0;
-      end else if (sample_a_valid) begin
-        samples_a <= samples_a + 32'd1;
-      end
-      if (fifo_reset[1]) begin
-        samples_b <= '0;
-      end else if (sample_b_valid) begin
-        samples_b <= samples_b + 32'd1;
+  // The low byte counts on the free clock. The upper bits load only when the port's FIFO
+  // half is reset or the low byte carries.
+  logic [1:0]  port_sample;
+  logic [31:0] port_samples [2];
+
+  assign port_sample = {sample_b_valid, sample_a_valid};
+
+  for (genvar p = 0; p < 2; p++) begin : g_samples
+    logic [7:0]  low_q;
+    logic [31:8] high_q;
+    logic        carry;
+    logic        high_clk;
+
+    assign carry = port_sample[p] & (&low_q);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        low_q <= '0;
+      end else if (fifo_reset[p]) begin
+        low_q <= '0;
+      end else if (port_sample[p]) begin
+        low_q <= low_q + 8'd1;
       end
     end
+
+    clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (fifo_reset[p] | carry | ~rst_n),
+      .test_enable (scan_enable),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge high_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        high_q <= '0;
+      end else if (fifo_reset[p]) begin
+        high_q <= '0;
+      end else begin
+        high_q <= high_q + 24'd1;
+      end
+    end
+
+    assign port_samples[p] = {high_q, low_q};
   end
+
+  assign samples_a = port_samples[0];
+  assign samples_b = port_samples[1];
 
   for (genvar c = 0; c < 4; c++) begin : g_samples_high
     logic copy;
@@ -462,35 +593,78 @@ module config_decoder (
   assign read_busy     = resp_valid | read_stage1 | read_stage2;
   assign channel_value = reg_rdata[16*read_addr2[5:4] +: 16];
 
+  logic read_start;
+  logic read1_clk;
+  logic read2_clk;
+  logic resp_clk;
+
+  assign read_start = exec_read & ~read_busy;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_stage1 <= 1'b0;
       read_stage2 <= 1'b0;
-      read_addr1  <= '0;
-      read_addr2  <= '0;
-      read_value1 <= '0;
-      read_value2 <= '0;
       resp_valid  <= 1'b0;
-      resp_addr   <= '0;
-      resp_data   <= '0;
     end else begin
-      read_stage1 <= exec_read & ~read_busy;
+      read_stage1 <= read_start;
       read_stage2 <= read_stage1;
-      if (exec_read && !read_busy) begin
-        read_addr1  <= exec_addr;
-        read_value1 <= chip_value;
-      end
-      if (read_stage1) begin
-        read_addr2  <= read_addr1;
-        read_value2 <= read_value1;
-      end
       if (read_stage2) begin
         resp_valid <= 1'b1;
-        resp_addr  <= read_addr2;
-        resp_data  <= (read_addr2[7:6] == 2'b01) ? channel_value : read_value2;
       end else if (resp_taken) begin
         resp_valid <= 1'b0;
       end
+    end
+  end
+
+  // Each stage takes its address and value on its own gated clock
+  clock_gate u_read1_gate (
+    .clk         (clk),
+    .enable      (read_start | ~rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (read1_clk)
+  );
+
+  clock_gate u_read2_gate (
+    .clk         (clk),
+    .enable      (read_stage1 | ~rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (read2_clk)
+  );
+
+  clock_gate u_resp_gate (
+    .clk         (clk),
+    .enable      (read_stage2 | ~rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (resp_clk)
+  );
+
+  always_ff @(posedge read1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_addr1  <= '0;
+      read_value1 <= '0;
+    end else begin
+      read_addr1  <= exec_addr;
+      read_value1 <= chip_value;
+    end
+  end
+
+  always_ff @(posedge read2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_addr2  <= '0;
+      read_value2 <= '0;
+    end else begin
+      read_addr2  <= read_addr1;
+      read_value2 <= read_value1;
+    end
+  end
+
+  always_ff @(posedge resp_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resp_addr <= '0;
+      resp_data <= '0;
+    end else begin
+      resp_addr <= read_addr2;
+      resp_data <= (read_addr2[7:6] == 2'b01) ? channel_value : read_value2;
     end
   end
 
