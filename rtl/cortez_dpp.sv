@@ -747,6 +747,7 @@ module cortez_dpp (
   bist_controller u_bist (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_enable  (scan_enable_core),
     .start        (bist_start_sync),
     .run          (run),
     .events_idle  (events_idle),

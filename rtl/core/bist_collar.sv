@@ -2,10 +2,12 @@
 module bist_collar #(
   parameter int ADDR_WIDTH = 10,
   parameter int DATA_WIDTH = 32,
-  parameter int DEPTH      = 1024
+  parameter int DEPTH      = 1024,
+  parameter bit CLOCK_GATE = 1'b0       // set where the parent carries scan_enable
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_enable,      // test enable of the clock gate
   input  logic                  bist_active,
   input  logic                  bist_enable,
   input  logic                  bist_write,
@@ -36,7 +38,25 @@ module bist_collar #(
 
   assign in_range = ({1'b0, bist_addr} < 11'(DEPTH));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // COLLAR CLOCK
+  // The broadcast changes only while bist_active is set, apart from the clear pulse ahead
+  // of it, and the compare pipeline empties before active_q falls. Outside that window the
+  // registers here would only reload their own values, or read data that nothing compares,
+  // so the collar's clock is stopped there.
+  logic collar_clk;
+
+  if (CLOCK_GATE) begin : g_gate
+    clock_gate u_collar_gate (
+      .clk         (clk),
+      .enable      (bist_active | active_q | bist_clear | clear_q | ~rst_n),
+      .test_enable (scan_enable),
+      .gated_clk   (collar_clk)
+    );
+  end else begin : g_free
+    assign collar_clk = clk;
+  end
+
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_q  <= 1'b0;
       enable_q  <= 1'b0;
@@ -87,7 +107,7 @@ module bist_collar #(
   logic [1:0]            expect_odd_q;
   logic [DATA_WIDTH-1:0] expected;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata_q       <= '0;
       check_q       <= '0;

@@ -2,6 +2,7 @@
 module bist_controller (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_enable,     // test enable of the clock gate
   input  logic       start,           // bist_start after its synchronizer
   input  logic       run,
   input  logic       events_idle,     // arbiter, event pipeline and banks hold no event
@@ -122,24 +123,14 @@ module bist_controller (
   // SEQUENCER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state        <= IDLE;
-      guard        <= '0;
-      background   <= 1'b0;
-      element      <= '0;
-      second       <= 1'b0;
-      address      <= '0;
-      bist_busy    <= 1'b0;
-      bist_active  <= 1'b0;
-      bist_enable  <= 1'b0;
-      bist_write   <= 1'b0;
-      bist_addr    <= '0;
-      bist_value   <= 1'b0;
-      bist_checker <= 1'b0;
-      bist_compare <= 1'b0;
-      bist_clear   <= 1'b0;
-      bist_done    <= 1'b0;
-      bist_pass    <= 1'b0;
-      bist_fail    <= 1'b0;
+      state       <= IDLE;
+      guard       <= '0;
+      bist_busy   <= 1'b0;
+      bist_active <= 1'b0;
+      bist_clear  <= 1'b0;
+      bist_done   <= 1'b0;
+      bist_pass   <= 1'b0;
+      bist_fail   <= 1'b0;
     end else begin
       bist_clear <= 1'b0;
       bist_done  <= 1'b0;
@@ -182,37 +173,14 @@ module bist_controller (
         ARM: begin
           guard <= guard - 4'd1;
           if (guard == '0) begin
-            state        <= MARCH;
-            background   <= 1'b0;
-            element      <= 3'd0;
-            second       <= 1'b0;
-            address      <= 10'd0;
-            bist_enable  <= 1'b1;
-            bist_write   <= op_write(3'd0, 1'b0);
-            bist_addr    <= 10'd0;
-            bist_value   <= op_value(3'd0, 1'b0);
-            bist_checker <= 1'b0;
-            bist_compare <= ~op_write(3'd0, 1'b0);
+            state <= MARCH;
           end
         end
 
         MARCH: begin
           if (march_end) begin
-            state        <= DISARM;
-            guard        <= 4'(ARM_CYCLES - 1);
-            bist_enable  <= 1'b0;
-            bist_write   <= 1'b0;
-            bist_compare <= 1'b0;
-          end else begin
-            background   <= next_background;
-            element      <= next_element;
-            second       <= next_second;
-            address      <= next_address;
-            bist_write   <= op_write(next_element, next_second);
-            bist_addr    <= next_address;
-            bist_value   <= op_value(next_element, next_second);
-            bist_checker <= next_background;
-            bist_compare <= ~op_write(next_element, next_second);
+            state <= DISARM;
+            guard <= 4'(ARM_CYCLES - 1);
           end
         end
 
@@ -245,5 +213,61 @@ module bist_controller (
   end
 
   assign bist_waiting = (state == WAIT);
+
+  // MARCH REGISTERS
+  // The position and the broadcast operation change only at the end of ARM and during
+  // MARCH, so they run on a gated clock that is stopped in every other state. At the
+  // last operation the next position equals the current one, so taking it there keeps
+  // the position and the address as they are.
+  logic arm_end;
+  logic in_march;
+  logic march_clk;
+
+  assign arm_end  = (state == ARM) && (guard == '0);
+  assign in_march = (state == MARCH);
+
+  clock_gate u_march_gate (
+    .clk         (clk),
+    .enable      (arm_end | in_march | ~rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (march_clk)
+  );
+
+  always_ff @(posedge march_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      background   <= 1'b0;
+      element      <= '0;
+      second       <= 1'b0;
+      address      <= '0;
+      bist_enable  <= 1'b0;
+      bist_write   <= 1'b0;
+      bist_addr    <= '0;
+      bist_value   <= 1'b0;
+      bist_checker <= 1'b0;
+      bist_compare <= 1'b0;
+    end else if (in_march) begin
+      background   <= next_background;
+      element      <= next_element;
+      second       <= next_second;
+      address      <= next_address;
+      bist_enable  <= ~march_end;
+      bist_write   <= ~march_end & op_write(next_element, next_second);
+      bist_addr    <= next_address;
+      bist_value   <= op_value(next_element, next_second);
+      bist_checker <= next_background;
+      bist_compare <= ~march_end & ~op_write(next_element, next_second);
+    end else begin
+      background   <= 1'b0;
+      element      <= 3'd0;
+      second       <= 1'b0;
+      address      <= 10'd0;
+      bist_enable  <= 1'b1;
+      bist_write   <= op_write(3'd0, 1'b0);
+      bist_addr    <= 10'd0;
+      bist_value   <= op_value(3'd0, 1'b0);
+      bist_checker <= 1'b0;
+      bist_compare <= ~op_write(3'd0, 1'b0);
+    end
+  end
 
 endmodule

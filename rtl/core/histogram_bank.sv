@@ -377,6 +377,7 @@ module histogram_bank (
   ) u_collar0 (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_enable      (1'b0),
     .bist_active      (bist_active),
     .bist_enable      (bist_enable),
     .bist_write       (bist_write),
@@ -401,6 +402,7 @@ module histogram_bank (
   ) u_collar1 (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_enable      (1'b0),
     .bist_active      (bist_active),
     .bist_enable      (bist_enable),
     .bist_write       (bist_write),

@@ -259,10 +259,12 @@ module readout (
   bist_collar #(
     .ADDR_WIDTH (8),
     .DATA_WIDTH (48),
-    .DEPTH      (256)
+    .DEPTH      (256),
+    .CLOCK_GATE (1'b1)
   ) u_fifo_collar (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_enable      (scan_enable),
     .bist_active      (bist_active),
     .bist_enable      (bist_enable),
     .bist_write       (bist_write),
