@@ -476,6 +476,7 @@ module cortez_dpp (
   event_arbiter u_arbiter (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_enable     (scan_enable_core),
     .event_valid     (event_valid),
     .event_energy    (event_energy),
     .event_rise      (event_rise),
@@ -497,6 +498,7 @@ module cortez_dpp (
   event_pipeline u_pipeline (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_enable     (scan_enable_core),
     .grant_valid     (grant_valid),
     .grant_channel   (grant_channel),
     .grant_energy    (grant_energy),

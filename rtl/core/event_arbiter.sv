@@ -2,6 +2,7 @@
 module event_arbiter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,          // test enable of the clock gates
   input  logic [3:0]  event_valid,
   input  logic [63:0] event_energy,     // {ch3, ch2, ch1, ch0}
   input  logic [31:0] event_rise,
@@ -67,31 +68,65 @@ module event_arbiter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_valid <= '0;
-      held_bank  <= '0;
       last       <= 2'd3;
-      for (int c = 0; c < 4; c++) begin
-        held_energy[c] <= '0;
-        held_rise[c]   <= '0;
-      end
     end else begin
       held_valid <= store | (held_valid & ~granted);
-      for (int c = 0; c < 4; c++) begin
-        if (store[c]) begin
-          held_energy[c] <= event_energy[16*c +: 16];
-          held_rise[c]   <= event_rise[8*c +: 8];
-          held_bank[c]   <= event_bank[c];
-        end
-      end
       if (any_request) begin
         last <= winner;
       end
     end
   end
 
+  for (genvar c = 0; c < 4; c++) begin : g_held
+    logic        held_clk;
+    logic [15:0] energy_q;
+    logic [7:0]  rise_q;
+    logic        bank_q;
+
+    clock_gate u_held_gate (
+      .clk         (clk),
+      .enable      (store[c]),
+      .test_enable (scan_enable),
+      .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge held_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        energy_q <= '0;
+        rise_q   <= '0;
+        bank_q   <= 1'b0;
+      end else begin
+        energy_q <= event_energy[16*c +: 16];
+        rise_q   <= event_rise[8*c +: 8];
+        bank_q   <= event_bank[c];
+      end
+    end
+
+    assign held_energy[c] = energy_q;
+    assign held_rise[c]   = rise_q;
+    assign held_bank[c]   = bank_q;
+  end
+
   // GRANT REGISTERS
+  logic grant_clk;
+
+  clock_gate u_grant_gate (
+    .clk         (clk),
+    .enable      (any_request),
+    .test_enable (scan_enable),
+    .gated_clk   (grant_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      grant_valid     <= 1'b0;
+      grant_valid <= 1'b0;
+    end else begin
+      grant_valid <= any_request;
+    end
+  end
+
+  always_ff @(posedge grant_clk or negedge rst_n) begin
+    if (!rst_n) begin
       grant_channel   <= '0;
       grant_energy    <= '0;
       grant_rise      <= '0;
@@ -100,16 +135,13 @@ module event_arbiter (
       grant_offset    <= '0;
       grant_ballistic <= '0;
     end else begin
-      grant_valid <= any_request;
-      if (any_request) begin
-        grant_channel   <= winner;
-        grant_energy    <= request_energy[winner];
-        grant_rise      <= request_rise[winner];
-        grant_bank      <= request_bank[winner];
-        grant_gain      <= gain[16*winner +: 16];
-        grant_offset    <= offset[16*winner +: 16];
-        grant_ballistic <= ballistic[8*winner +: 8];
-      end
+      grant_channel   <= winner;
+      grant_energy    <= request_energy[winner];
+      grant_rise      <= request_rise[winner];
+      grant_bank      <= request_bank[winner];
+      grant_gain      <= gain[16*winner +: 16];
+      grant_offset    <= offset[16*winner +: 16];
+      grant_ballistic <= ballistic[8*winner +: 8];
     end
   end
 

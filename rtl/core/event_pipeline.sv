@@ -2,6 +2,7 @@
 module event_pipeline (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,          // test enable of the clock gates
   input  logic        grant_valid,
   input  logic [1:0]  grant_channel,
   input  logic [15:0] grant_energy,
@@ -71,10 +72,27 @@ module event_pipeline (
   logic [15:0] product3;
   logic [15:0] gain3;
   logic [15:0] offset3;
+  logic        stage3_clk;
+
+  // Each stage's data registers load only with an event, so the multiplier inputs also hold
+  // still between events.
+  clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (grant_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (stage3_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid3   <= 1'b0;
+      valid3 <= 1'b0;
+    end else begin
+      valid3 <= grant_valid;
+    end
+  end
+
+  always_ff @(posedge stage3_clk or negedge rst_n) begin
+    if (!rst_n) begin
       channel3 <= '0;
       bank3    <= 1'b0;
       energy3  <= '0;
@@ -82,7 +100,6 @@ module event_pipeline (
       gain3    <= '0;
       offset3  <= '0;
     end else begin
-      valid3   <= grant_valid;
       channel3 <= grant_channel;
       bank3    <= grant_bank;
       energy3  <= grant_energy;
@@ -103,6 +120,7 @@ module event_pipeline (
   logic [WIDTH-1:0]       correction_carry4;
   logic [15:0]            gain4;
   logic [15:0]            offset4;
+  logic                   stage4_clk;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
@@ -112,9 +130,23 @@ module event_pipeline (
     correction_words    = reduce(correction_rows);
   end
 
+  clock_gate u_stage4_gate (
+    .clk         (clk),
+    .enable      (valid3),
+    .test_enable (scan_enable),
+    .gated_clk   (stage4_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid4            <= 1'b0;
+      valid4 <= 1'b0;
+    end else begin
+      valid4 <= valid3;
+    end
+  end
+
+  always_ff @(posedge stage4_clk or negedge rst_n) begin
+    if (!rst_n) begin
       channel4          <= '0;
       bank4             <= 1'b0;
       correction_sum4   <= '0;
@@ -122,7 +154,6 @@ module event_pipeline (
       gain4             <= '0;
       offset4           <= '0;
     end else begin
-      valid4            <= valid3;
       channel4          <= channel3;
       bank4             <= bank3;
       correction_sum4   <= correction_words[0];
@@ -140,19 +171,33 @@ module event_pipeline (
   logic [15:0] corrected5;
   logic [15:0] gain5;
   logic [15:0] offset5;
+  logic        stage5_clk;
 
   assign corrected_total = 33'(correction_sum4 + correction_carry4);
 
+  clock_gate u_stage5_gate (
+    .clk         (clk),
+    .enable      (valid4),
+    .test_enable (scan_enable),
+    .gated_clk   (stage5_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid5     <= 1'b0;
+      valid5 <= 1'b0;
+    end else begin
+      valid5 <= valid4;
+    end
+  end
+
+  always_ff @(posedge stage5_clk or negedge rst_n) begin
+    if (!rst_n) begin
       channel5   <= '0;
       bank5      <= 1'b0;
       corrected5 <= '0;
       gain5      <= '0;
       offset5    <= '0;
     end else begin
-      valid5     <= valid4;
       channel5   <= channel4;
       bank5      <= bank4;
       corrected5 <= corrected_total[32] ? 16'hffff : corrected_total[31:16];
@@ -171,6 +216,7 @@ module event_pipeline (
   logic                   bank6;
   logic [WIDTH-1:0]       gain_sum6;
   logic [WIDTH-1:0]       gain_carry6;
+  logic                   stage6_clk;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
@@ -180,15 +226,28 @@ module event_pipeline (
     gain_words    = reduce(gain_rows);
   end
 
+  clock_gate u_stage6_gate (
+    .clk         (clk),
+    .enable      (valid5),
+    .test_enable (scan_enable),
+    .gated_clk   (stage6_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid6      <= 1'b0;
+      valid6 <= 1'b0;
+    end else begin
+      valid6 <= valid5;
+    end
+  end
+
+  always_ff @(posedge stage6_clk or negedge rst_n) begin
+    if (!rst_n) begin
       channel6    <= '0;
       bank6       <= 1'b0;
       gain_sum6   <= '0;
       gain_carry6 <= '0;
     end else begin
-      valid6      <= valid5;
       channel6    <= channel5;
       bank6       <= bank5;
       gain_sum6   <= gain_words[0];
@@ -200,6 +259,7 @@ module event_pipeline (
   // Bits 33 to 16 of the total are the signed bin before the clamp.
   logic [WIDTH-1:0] scaled_total;
   logic [10:0]      bin_clamped;
+  logic             bin_clk;
 
   assign scaled_total = gain_sum6 + gain_carry6;
 
@@ -213,14 +273,27 @@ module event_pipeline (
     end
   end
 
+  clock_gate u_bin_gate (
+    .clk         (clk),
+    .enable      (valid6),
+    .test_enable (scan_enable),
+    .gated_clk   (bin_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bin_valid   <= 1'b0;
+      bin_valid <= 1'b0;
+    end else begin
+      bin_valid <= valid6;
+    end
+  end
+
+  always_ff @(posedge bin_clk or negedge rst_n) begin
+    if (!rst_n) begin
       bin_channel <= '0;
       bin_bank    <= 1'b0;
       bin         <= '0;
     end else begin
-      bin_valid   <= valid6;
       bin_channel <= channel6;
       bin_bank    <= bank6;
       bin         <= bin_clamped;
