@@ -533,6 +533,7 @@ module cortez_dpp (
   histogram_bank u_hist0 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_enable     (scan_enable_core),
     .event_valid     (detector_event[0]),
     .event_bin       (bin),
     .event_bank      (bin_bank),
@@ -560,6 +561,7 @@ module cortez_dpp (
   histogram_bank u_hist1 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_enable     (scan_enable_core),
     .event_valid     (detector_event[1]),
     .event_bin       (bin),
     .event_bank      (bin_bank),
@@ -587,6 +589,7 @@ module cortez_dpp (
   histogram_bank u_hist2 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_enable     (scan_enable_core),
     .event_valid     (detector_event[2]),
     .event_bin       (bin),
     .event_bank      (bin_bank),
@@ -614,6 +617,7 @@ module cortez_dpp (
   histogram_bank u_hist3 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_enable     (scan_enable_core),
     .event_valid     (detector_event[3]),
     .event_bin       (bin),
     .event_bank      (bin_bank),

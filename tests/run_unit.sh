@@ -4,6 +4,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${UNIT_BUILD_DIR:-$root/build/unit}
 sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+gates=$root/tb/netlist/clock_gates.sv
 limit=60
 
 for tool in verilator timeout; do
@@ -16,8 +17,8 @@ done
 passed=0
 failed=0
 
-# run_bench UNIT: builds tb/unit/UNIT_tb.sv against the RTL and the kit's
-# functional SRAM model, then runs it
+# run_bench UNIT: builds tb/unit/UNIT_tb.sv against the RTL, the kit's
+# functional SRAM model and the netlist benches' clock gate model, then runs it
 run_bench() {
   local unit=$1
   local bench=$root/tb/unit/${unit}_tb.sv
@@ -25,7 +26,7 @@ run_bench() {
   local log=$dir/run.log
   local rc
 
-  for file in "$bench" "$root/rtl/core/$unit.sv" \
+  for file in "$bench" "$root/rtl/core/$unit.sv" "$root/tests/unit_scan_pins.sv" "$gates" \
               "$sram/RM_IHPSG13_1P_1024x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"; do
     if [[ ! -f $file ]]; then
       echo "FAIL $unit: $file missing"
@@ -41,6 +42,8 @@ run_bench() {
        "$root/rtl/dpp_pkg.sv" \
        "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
        "$sram/RM_IHPSG13_1P_1024x32_c2_bm_bist.v" \
+       "$gates" \
+       "$root/tests/unit_scan_pins.sv" \
        "$bench" > "$dir/build.log" 2>&1; then
     echo "FAIL $unit: build, see $dir/build.log"
     failed=$((failed + 1))

@@ -2,6 +2,7 @@
 module histogram_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,          // test enable of the clock gates
   input  logic        event_valid,
   input  logic [10:0] event_bin,
   input  logic        event_bank,
@@ -42,40 +43,45 @@ module histogram_bank (
   end
 
   // SRAM READ DATA
-  // Both registers take DOUT with no logic in front. DOUT holds until the next
-  // read of its macro, so they load in every cycle.
   logic [31:0] bank0_rdata;
   logic [31:0] bank1_rdata;
   logic [31:0] read_data0;
   logic [31:0] read_data1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_data0 <= '0;
-      read_data1 <= '0;
-    end else begin
-      read_data0 <= bank0_rdata;
-      read_data1 <= bank1_rdata;
-    end
-  end
-
   // CLEAR
   // The macros hold random data after power-up, so the clear also runs from reset.
   logic [9:0] clear_addr;
+  logic       clear_step;
+  logic       clear_clk;
+
+  assign clear_step = clear_busy & ~bist_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_busy <= 1'b1;
-      clear_addr <= '0;
     end else if (clear_busy) begin
       if (!bist_busy) begin
-        clear_addr <= clear_addr + 10'd1;
         if (clear_addr == 10'd1023) begin
           clear_busy <= 1'b0;
         end
       end
     end else if (clear_start) begin
       clear_busy <= 1'b1;
+    end
+  end
+
+  clock_gate u_clear_gate (
+    .clk         (clk),
+    .enable      (clear_step),
+    .test_enable (scan_enable),
+    .gated_clk   (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_addr <= '0;
+    end else begin
+      clear_addr <= clear_addr + 10'd1;
     end
   end
 
@@ -86,6 +92,7 @@ module histogram_bank (
   logic       request_half;
   logic       request_bank;
   logic       event_read;
+  logic       request_clk;
 
   assign event_accept = event_valid & ~clear_busy;
   assign event_read   = request_valid & read_slot;
@@ -93,16 +100,27 @@ module histogram_bank (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
-      request_word  <= '0;
-      request_half  <= 1'b0;
-      request_bank  <= 1'b0;
     end else begin
       request_valid <= event_accept | (request_valid & ~read_slot);
-      if (event_accept) begin
-        request_word <= event_bin[10:1];
-        request_half <= event_bin[0];
-        request_bank <= event_bank;
-      end
+    end
+  end
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (event_accept),
+    .test_enable (scan_enable),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_word <= '0;
+      request_half <= 1'b0;
+      request_bank <= 1'b0;
+    end else begin
+      request_word <= event_bin[10:1];
+      request_half <= event_bin[0];
+      request_bank <= event_bank;
     end
   end
 
@@ -118,6 +136,8 @@ module histogram_bank (
   logic       update_bank;
   logic       update_forward;
   logic       forward;
+  logic       fetch_clk;
+  logic       update_clk;
 
   // The event in the update stage writes its word one cycle after this read,
   // so a read of the same word gets the old value and must take the write
@@ -126,23 +146,49 @@ module histogram_bank (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_valid    <= 1'b0;
-      fetch_word     <= '0;
-      fetch_half     <= 1'b0;
-      fetch_bank     <= 1'b0;
-      fetch_forward  <= 1'b0;
-      update_valid   <= 1'b0;
+      fetch_valid  <= 1'b0;
+      update_valid <= 1'b0;
+    end else begin
+      fetch_valid  <= event_read;
+      update_valid <= fetch_valid;
+    end
+  end
+
+  clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (event_read),
+    .test_enable (scan_enable),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_word    <= '0;
+      fetch_half    <= 1'b0;
+      fetch_bank    <= 1'b0;
+      fetch_forward <= 1'b0;
+    end else begin
+      fetch_word    <= request_word;
+      fetch_half    <= request_half;
+      fetch_bank    <= request_bank;
+      fetch_forward <= forward;
+    end
+  end
+
+  clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (fetch_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (update_clk)
+  );
+
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
       update_word    <= '0;
       update_half    <= 1'b0;
       update_bank    <= 1'b0;
       update_forward <= 1'b0;
     end else begin
-      fetch_valid    <= event_read;
-      fetch_word     <= request_word;
-      fetch_half     <= request_half;
-      fetch_bank     <= request_bank;
-      fetch_forward  <= forward;
-      update_valid   <= fetch_valid;
       update_word    <= fetch_word;
       update_half    <= fetch_half;
       update_bank    <= fetch_bank;
@@ -171,20 +217,34 @@ module histogram_bank (
   logic       write_valid;
   logic [9:0] write_word;
   logic       write_bank;
+  logic       write_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
-      write_word  <= '0;
-      write_bank  <= 1'b0;
-      write_data  <= '0;
     end else begin
       write_valid <= update_valid;
-      write_word  <= update_word;
-      write_bank  <= update_bank;
-      if (update_valid) begin
-        write_data <= update_word_data;
-      end
+    end
+  end
+
+  // The gate is the write data register's load enable, which keeps the enable mux out of the
+  // increment loop.
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (update_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_word <= '0;
+      write_bank <= 1'b0;
+      write_data <= '0;
+    end else begin
+      write_word <= update_word;
+      write_bank <= update_bank;
+      write_data <= update_word_data;
     end
   end
 
@@ -217,6 +277,7 @@ module histogram_bank (
   logic       scan_request_bank;
   logic [9:0] scan_request_addr;
   logic       scan_read;
+  logic       scan_request_clk;
 
   assign scan_accept = scan_valid & ~clear_busy;
   assign scan_read   = scan_request_valid & read_slot;
@@ -224,14 +285,25 @@ module histogram_bank (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_request_valid <= 1'b0;
-      scan_request_bank  <= 1'b0;
-      scan_request_addr  <= '0;
     end else begin
       scan_request_valid <= scan_accept | (scan_request_valid & ~read_slot);
-      if (scan_accept) begin
-        scan_request_bank <= scan_bank;
-        scan_request_addr <= scan_addr;
-      end
+    end
+  end
+
+  clock_gate u_scan_request_gate (
+    .clk         (clk),
+    .enable      (scan_accept),
+    .test_enable (scan_enable),
+    .gated_clk   (scan_request_clk)
+  );
+
+  always_ff @(posedge scan_request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_request_bank <= 1'b0;
+      scan_request_addr <= '0;
+    end else begin
+      scan_request_bank <= scan_bank;
+      scan_request_addr <= scan_addr;
     end
   end
 
@@ -246,30 +318,117 @@ module histogram_bank (
   logic       scan_clear_bank;
   logic [9:0] scan_clear_addr;
   logic       scan_nonzero;
+  logic       scan_fetch_clk;
+  logic       scan_check_clk;
+  logic       scan_clear_clk;
 
   assign scan_nonzero = |(scan_check_bank ? read_data1 : read_data0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_fetch_valid <= 1'b0;
-      scan_fetch_bank  <= 1'b0;
-      scan_fetch_addr  <= '0;
       scan_check_valid <= 1'b0;
-      scan_check_bank  <= 1'b0;
-      scan_check_addr  <= '0;
       scan_clear_valid <= 1'b0;
-      scan_clear_bank  <= 1'b0;
-      scan_clear_addr  <= '0;
     end else begin
       scan_fetch_valid <= scan_read;
-      scan_fetch_bank  <= scan_request_bank;
-      scan_fetch_addr  <= scan_request_addr;
       scan_check_valid <= scan_fetch_valid;
-      scan_check_bank  <= scan_fetch_bank;
-      scan_check_addr  <= scan_fetch_addr;
       scan_clear_valid <= scan_check_valid & scan_nonzero;
-      scan_clear_bank  <= scan_check_bank;
-      scan_clear_addr  <= scan_check_addr;
+    end
+  end
+
+  clock_gate u_scan_fetch_gate (
+    .clk         (clk),
+    .enable      (scan_read),
+    .test_enable (scan_enable),
+    .gated_clk   (scan_fetch_clk)
+  );
+
+  always_ff @(posedge scan_fetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_fetch_bank <= 1'b0;
+      scan_fetch_addr <= '0;
+    end else begin
+      scan_fetch_bank <= scan_request_bank;
+      scan_fetch_addr <= scan_request_addr;
+    end
+  end
+
+  clock_gate u_scan_check_gate (
+    .clk         (clk),
+    .enable      (scan_fetch_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (scan_check_clk)
+  );
+
+  always_ff @(posedge scan_check_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_check_bank <= 1'b0;
+      scan_check_addr <= '0;
+    end else begin
+      scan_check_bank <= scan_fetch_bank;
+      scan_check_addr <= scan_fetch_addr;
+    end
+  end
+
+  // The clearing write needs the address only for a nonzero word, but every checked word
+  // loads it, to keep the wide OR of the read data out of the gate's enable.
+  clock_gate u_scan_clear_gate (
+    .clk         (clk),
+    .enable      (scan_check_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (scan_clear_clk)
+  );
+
+  always_ff @(posedge scan_clear_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_clear_bank <= 1'b0;
+      scan_clear_addr <= '0;
+    end else begin
+      scan_clear_bank <= scan_check_bank;
+      scan_clear_addr <= scan_check_addr;
+    end
+  end
+
+  // READ DATA REGISTERS
+  // Both registers take DOUT with no logic in front. DOUT holds until the next read of its
+  // macro, so each register loads only in the cycle after a functional read of its macro.
+  logic [1:0]  read_done;
+  logic        read0_clk;
+  logic        read1_clk;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      read_done[b] = (fetch_valid & (fetch_bank == b[0])) | (scan_fetch_valid & (scan_fetch_bank == b[0]));
+    end
+  end
+
+  clock_gate u_read0_gate (
+    .clk         (clk),
+    .enable      (read_done[0]),
+    .test_enable (scan_enable),
+    .gated_clk   (read0_clk)
+  );
+
+  clock_gate u_read1_gate (
+    .clk         (clk),
+    .enable      (read_done[1]),
+    .test_enable (scan_enable),
+    .gated_clk   (read1_clk)
+  );
+
+  always_ff @(posedge read0_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data0 <= '0;
+    end else begin
+      read_data0 <= bank0_rdata;
+    end
+  end
+
+  always_ff @(posedge read1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data1 <= '0;
+    end else begin
+      read_data1 <= bank1_rdata;
     end
   end
 
