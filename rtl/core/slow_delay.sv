@@ -39,7 +39,10 @@ module slow_delay (
 
   // SLOW SETTINGS
   // Outputs to the partitions, then an internal copy one cycle later, so that the taps switch
-  // to a new L or G only after the partitions have seen it.
+  // to a new L or G only after the partitions have seen it. The outputs load when a setting
+  // differs from them, and the copy in the cycle after.
+  logic [7:0] rise_in  [2];
+  logic [7:0] flat_in  [2];
   logic [7:0] rise_out [2];
   logic [7:0] flat_out [2];
   logic [7:0] delay1   [2];        // L
@@ -48,42 +51,87 @@ module slow_delay (
   logic [7:0] next1    [2];
   logic [7:0] next2    [2];
   logic [7:0] next3    [2];
+  logic [1:0] setting_change;
+  logic [1:0] setting_loaded;
   logic [1:0] delay_change;
   logic [1:0] generation;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rise_out[0] <= 8'd16;
-      flat_out[0] <= 8'd8;
-      rise_out[1] <= 8'd16;
-      flat_out[1] <= 8'd8;
-    end else begin
-      rise_out[0] <= slow_a_rise;
-      flat_out[0] <= slow_a_flat;
-      rise_out[1] <= slow_b_rise;
-      flat_out[1] <= slow_b_flat;
-    end
-  end
+  assign rise_in[0] = slow_a_rise;
+  assign flat_in[0] = slow_a_flat;
+  assign rise_in[1] = slow_b_rise;
+  assign flat_in[1] = slow_b_flat;
 
   assign slow_rise = {rise_out[1], rise_out[1], rise_out[0], rise_out[0]};
   assign slow_flat = {flat_out[1], flat_out[1], flat_out[0], flat_out[0]};
 
   for (genvar p = 0; p < 2; p++) begin : g_delays
+    logic       setting_clk;
+    logic       delay_clk;
+    logic [7:0] rise_q;
+    logic [7:0] flat_q;
+    logic [7:0] delay1_q;
+    logic [7:0] delay2_q;
+    logic [7:0] delay3_q;
+
+    assign setting_change[p] = (rise_in[p] != rise_q) || (flat_in[p] != flat_q);
+
+    clock_gate u_setting_gate (
+      .clk         (clk),
+      .enable      (setting_change[p]),
+      .test_enable (scan_enable),
+      .gated_clk   (setting_clk)
+    );
+
+    always_ff @(posedge setting_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rise_q <= 8'd16;
+        flat_q <= 8'd8;
+      end else begin
+        rise_q <= rise_in[p];
+        flat_q <= flat_in[p];
+      end
+    end
+
+    assign rise_out[p]     = rise_q;
+    assign flat_out[p]     = flat_q;
     assign next1[p]        = rise_out[p];
     assign next2[p]        = rise_out[p] + flat_out[p];
     assign next3[p]        = next2[p] + rise_out[p];
     assign delay_change[p] = (next1[p] != delay1[p]) || (next2[p] != delay2[p]);
 
+    // The copy can differ from the outputs only in the cycle after they loaded. This gate, and
+    // every other one here whose registers need their reset value, also opens while rst_n is
+    // low, so that a simulation that starts in reset, with no falling edge on rst_n, still
+    // clocks them into that value.
+    clock_gate u_delay_gate (
+      .clk         (clk),
+      .enable      (setting_loaded[p] || !rst_n),
+      .test_enable (scan_enable),
+      .gated_clk   (delay_clk)
+    );
+
+    always_ff @(posedge delay_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        delay1_q <= 8'd16;
+        delay2_q <= 8'd24;
+        delay3_q <= 8'd40;
+      end else begin
+        delay1_q <= next1[p];
+        delay2_q <= next2[p];
+        delay3_q <= next3[p];
+      end
+    end
+
+    assign delay1[p] = delay1_q;
+    assign delay2[p] = delay2_q;
+    assign delay3[p] = delay3_q;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        delay1[p]     <= 8'd16;
-        delay2[p]     <= 8'd24;
-        delay3[p]     <= 8'd40;
-        generation[p] <= 1'b0;
+        setting_loaded[p] <= 1'b0;
+        generation[p]     <= 1'b0;
       end else begin
-        delay1[p] <= next1[p];
-        delay2[p] <= next2[p];
-        delay3[p] <= next3[p];
+        setting_loaded[p] <= setting_change[p];
         if (delay_change[p]) begin
           generation[p] <= !generation[p];
         end
@@ -92,17 +140,39 @@ module slow_delay (
   end
 
   // WRITE PORT REGISTERS
+  // Both channels of a port write in the same cycle, so the even channel's valid loads the
+  // port's data.
   logic [3:0]  write_valid_q;
   logic [63:0] write_data_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid_q <= '0;
-      write_data_q  <= '0;
     end else begin
       write_valid_q <= slow_write_valid;
-      write_data_q  <= slow_write_data;
     end
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_write
+    logic        write_clk;
+    logic [31:0] data_q;
+
+    clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (slow_write_valid[2*p]),
+      .test_enable (scan_enable),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        data_q <= '0;
+      end else begin
+        data_q <= slow_write_data[32*p +: 32];
+      end
+    end
+
+    assign write_data_q[32*p +: 32] = data_q;
   end
 
   // SLOT
@@ -187,8 +257,11 @@ module slow_delay (
     logic       write_first;
     logic       hold_clk;
     logic       buffer_clk;
+    logic       step_clk;
+    logic       job_clk;
     logic [31:0] hold_q;
     logic [63:0] buffer_q;
+    logic [6:0]  word_q;
 
     assign delay_of[0] = delay1[p];
     assign delay_of[1] = delay2[p];
@@ -220,15 +293,19 @@ module slow_delay (
       end
     end
 
+    // The word address loads with the buffer, also in BIST, where no write is pending to use it.
     always_ff @(posedge buffer_clk or negedge rst_n) begin
       if (!rst_n) begin
         buffer_q <= '0;
+        word_q   <= '0;
       end else begin
         buffer_q <= {write_data_q[32*p +: 32], hold_q};
+        word_q   <= step_in[p][7:1];
       end
     end
 
     assign write_buffer[p] = buffer_q;
+    assign write_word[p]   = word_q;
 
     // JOB START
     // A job delivers the three taps of its step and fetches the words that the next step needs.
@@ -302,26 +379,54 @@ module slow_delay (
       assign store[p][t] = store_q;
     end
 
+    // STEP COUNT AND JOB
+    clock_gate u_step_gate (
+      .clk         (clk),
+      .enable      (arrive[p] || !rst_n),
+      .test_enable (scan_enable),
+      .gated_clk   (step_clk)
+    );
+
+    always_ff @(posedge step_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        step_in[p] <= '0;
+      end else begin
+        step_in[p] <= step_in[p] + 8'd1;
+      end
+    end
+
+    clock_gate u_job_gate (
+      .clk         (clk),
+      .enable      (job_start[p] || !rst_n),
+      .test_enable (scan_enable),
+      .gated_clk   (job_clk)
+    );
+
+    always_ff @(posedge job_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        job_step[p] <= '0;
+        next_job[p] <= '0;
+        need[p]     <= '0;
+        copy[p]     <= '0;
+      end else begin
+        job_step[p] <= next_job[p];
+        next_job[p] <= next_job[p] + 8'd1;
+        need[p]     <= start_need;
+        copy[p]     <= start_copy;
+      end
+    end
+
     // ENGINE STATE
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        step_in[p]       <= '0;
         queued[p]        <= '0;
         job_active[p]    <= 1'b0;
-        job_step[p]      <= '0;
-        next_job[p]      <= '0;
         delivered[p]     <= '0;
-        need[p]          <= '0;
-        copy[p]          <= '0;
         issued[p]        <= '0;
         busy[p]          <= '0;
         word_valid[p]    <= '0;
         write_pending[p] <= 1'b0;
-        write_word[p]    <= '0;
       end else begin
-        if (arrive[p]) begin
-          step_in[p] <= step_in[p] + 8'd1;
-        end
         if (arrive[p] && !job_start[p] && (queued[p] != 3'd7)) begin
           queued[p] <= queued[p] + 3'd1;
         end else if (job_start[p] && !arrive[p]) begin
@@ -330,11 +435,7 @@ module slow_delay (
 
         if (job_start[p]) begin
           job_active[p] <= 1'b1;
-          job_step[p]   <= next_job[p];
-          next_job[p]   <= next_job[p] + 8'd1;
           delivered[p]  <= 2'd0;
-          need[p]       <= start_need;
-          copy[p]       <= start_copy;
           issued[p]     <= 3'b000;
         end else if (job_active[p]) begin
           delivered[p] <= delivered_next[p];
@@ -355,7 +456,6 @@ module slow_delay (
 
         if (arrive[p] && step_in[p][0] && !bist_busy) begin
           write_pending[p] <= 1'b1;
-          write_word[p]    <= step_in[p][7:1];
         end else if (write_issue[p] || bist_busy) begin
           write_pending[p] <= 1'b0;
         end
@@ -418,8 +518,18 @@ module slow_delay (
   end
 
   // READ DATA
-  // Registered straight from DOUT, because clock-to-DOUT takes most of the cycle.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Registered straight from DOUT, because clock-to-DOUT takes most of the cycle. It loads
+  // only for a fetch that lands in the tap store in the next cycle.
+  logic rdata_clk;
+
+  clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (landing2.valid && !landing2.copy),
+    .test_enable (scan_enable),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata_q <= '0;
     end else begin
@@ -431,7 +541,19 @@ module slow_delay (
 
   // TAP OUTPUT REGISTERS
   // Each 64-bit word holds two steps of both channels: bits [31:0] the even step, [63:32] the
-  // odd one, the even channel in the low half of each.
+  // odd one, the even channel in the low half of each. A partition reads the tap and its index
+  // only with slow_tap_valid, so both load only with a delivery.
+  logic [1:0] tap_clk;
+
+  for (genvar p = 0; p < 2; p++) begin : g_tap_gate
+    clock_gate u_tap_gate (
+      .clk         (clk),
+      .enable      (deliver_now[p]),
+      .test_enable (scan_enable),
+      .gated_clk   (tap_clk[p])
+    );
+  end
+
   for (genvar c = 0; c < 4; c++) begin : g_tap_out
     localparam int PORT    = c / 2;
     localparam int CHANNEL = c % 2;
@@ -447,11 +569,17 @@ module slow_delay (
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        slow_tap_valid[c]         <= 1'b0;
+        slow_tap_valid[c] <= 1'b0;
+      end else begin
+        slow_tap_valid[c] <= deliver_now[PORT];
+      end
+    end
+
+    always_ff @(posedge tap_clk[PORT] or negedge rst_n) begin
+      if (!rst_n) begin
         slow_tap_index[2*c +: 2]  <= '0;
         slow_tap_data[16*c +: 16] <= '0;
       end else begin
-        slow_tap_valid[c]         <= deliver_now[PORT];
         slow_tap_index[2*c +: 2]  <= deliver_tap[PORT] + 2'd1;
         slow_tap_data[16*c +: 16] <= store[PORT][store_tap][32*odd_index + 16*CHANNEL +: 16];
       end
