@@ -723,6 +723,7 @@ module cortez_dpp (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .test_mode      (test_mode_core),
+    .scan_enable    (scan_enable_core),
     .out_ready      (out_ready_core),
     .header_ready   (header_ready),
     .header_only    (header_only),

@@ -3,6 +3,7 @@ module link_transmitter (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_enable,          // test enable of the clock gates
   input  logic        out_ready,            // pin level, asynchronous
   input  logic        header_ready,
   input  logic        header_only,
@@ -113,32 +114,63 @@ module link_transmitter (
   assign resp_taken    = emit & last & (current == SEQ_RESPONSE);
 
   // SEQUENCER
+  // Every emitted word also waits one cycle in word_data, which loads with the sequence state.
+  // The sequence state and the record count need their reset value, so their gates also open
+  // while rst_n is low: a simulation that starts in reset sees no falling edge on rst_n.
+  logic [15:0] word_data;
+  logic        count_load;
+  logic        sequence_clk;
+  logic        count_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      kind               <= SEQ_NONE;
-      index              <= '0;
       in_packet          <= 1'b0;
       packet_header_only <= 1'b0;
-      record_count       <= '0;
     end else if (emit) begin
-      if (last) begin
-        kind  <= SEQ_NONE;
-        index <= '0;
-      end else begin
-        kind  <= current;
-        index <= index + 5'd1;
-      end
       if (current == SEQ_HEADER) begin
         in_packet          <= 1'b1;
         packet_header_only <= header_only;
       end
-      if (last && current == SEQ_RECORD) begin
-        record_count <= record_count + 16'd1;
-      end
       if (last && current == SEQ_END) begin
-        in_packet    <= 1'b0;
-        record_count <= '0;
+        in_packet <= 1'b0;
       end
+    end
+  end
+
+  clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (emit || !rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kind      <= SEQ_NONE;
+      index     <= '0;
+      word_data <= '0;
+    end else begin
+      kind      <= last ? SEQ_NONE : current;
+      index     <= last ? 5'd0 : index + 5'd1;
+      word_data <= word;
+    end
+  end
+
+  // RECORD COUNT
+  assign count_load = emit & last & ((current == SEQ_RECORD) | (current == SEQ_END));
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_load || !rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_count <= '0;
+    end else begin
+      record_count <= (current == SEQ_END) ? 16'd0 : record_count + 16'd1;
     end
   end
 
@@ -147,19 +179,14 @@ module link_transmitter (
   // waits one cycle here and the header word joins it at the output register.
   logic        word_valid;
   logic        word_from_header;
-  logic [15:0] word_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid       <= 1'b0;
       word_from_header <= 1'b0;
-      word_data        <= '0;
     end else begin
       word_valid       <= emit;
       word_from_header <= emit & (current == SEQ_HEADER);
-      if (emit) begin
-        word_data <= word;
-      end
     end
   end
 

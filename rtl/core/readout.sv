@@ -44,6 +44,8 @@ module readout (
   logic                 issue;
   logic                 arrive;
   logic                 accept;
+  logic                 issue_clk;
+  logic                 address_clk;
 
   // The request is taken here and its start reaches dwell_control one cycle later,
   // while the request still points at the same entry.
@@ -57,22 +59,44 @@ module readout (
       readout_start <= 1'b0;
       scan_valid    <= 1'b0;
       scan_bank     <= 1'b0;
-      scan_addr     <= '0;
-      issue_addr    <= '0;
       in_flight     <= '0;
     end else begin
       readout_start <= accept;
       scan_valid    <= issue;
       in_flight     <= in_flight + SLOT_BITS'(issue) - SLOT_BITS'(arrive);
       if (accept) begin
-        scan_bank  <= readout_bank;
-        issue_addr <= '0;
-      end else if (issue) begin
-        issue_addr <= issue_addr + 11'd1;
+        scan_bank <= readout_bank;
       end
-      if (issue) begin
-        scan_addr <= issue_addr[9:0];
-      end
+    end
+  end
+
+  clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (accept || issue),
+    .test_enable (scan_enable),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_addr <= '0;
+    end else begin
+      issue_addr <= accept ? 11'd0 : issue_addr + 11'd1;
+    end
+  end
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_enable),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_addr <= '0;
+    end else begin
+      scan_addr <= issue_addr[9:0];
     end
   end
 
@@ -86,6 +110,7 @@ module readout (
   logic [9:0]           slot_addr [SLOTS];
   logic [CHANNELS-1:0]  slot_mask [SLOTS];
   logic [127:0]         slot_data [SLOTS];
+  logic                 return_clk;
 
   always_comb begin
     for (int d = 0; d < CHANNELS; d++) begin
@@ -164,10 +189,24 @@ module readout (
     end
   end
 
+  clock_gate u_return_gate (
+    .clk         (clk),
+    .enable      (accept || arrive),
+    .test_enable (scan_enable),
+    .gated_clk   (return_clk)
+  );
+
+  always_ff @(posedge return_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      return_addr <= '0;
+    end else begin
+      return_addr <= accept ? 10'd0 : return_addr + 10'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scanning    <= 1'b0;
-      return_addr <= '0;
       slot_write  <= '0;
       slot_read   <= '0;
       slots_used  <= '0;
@@ -178,10 +217,7 @@ module readout (
     end else begin
       bank_free <= '0;
       if (accept) begin
-        scanning    <= 1'b1;
-        return_addr <= '0;
-      end else if (arrive) begin
-        return_addr <= return_addr + 10'd1;
+        scanning <= 1'b1;
       end
       if (fifo_write && scan_done) begin
         scanning             <= 1'b0;
