@@ -77,6 +77,9 @@ module event_arbiter (
     end
   end
 
+  // A buffer's data register takes every arriving event, granted at once or not, and is read
+  // only while held_valid marks it full. This keeps the round robin out of the gate's enable.
+  // A channel's events are a slow step apart, so a held event is granted before the next one.
   for (genvar c = 0; c < 4; c++) begin : g_held
     logic        held_clk;
     logic [15:0] energy_q;
@@ -85,7 +88,7 @@ module event_arbiter (
 
     clock_gate u_held_gate (
       .clk         (clk),
-      .enable      (store[c]),
+      .enable      (event_valid[c]),
       .test_enable (scan_enable),
       .gated_clk   (held_clk)
     );

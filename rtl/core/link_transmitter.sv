@@ -118,7 +118,8 @@ module link_transmitter (
   // The sequence state and the record count need their reset value, so their gates also open
   // while rst_n is low: a simulation that starts in reset sees no falling edge on rst_n.
   logic [15:0] word_data;
-  logic        count_load;
+  logic        record_end;            // last word of a record sent
+  logic        pixel_end;             // last word of an end of pixel sent
   logic        sequence_clk;
   logic        count_clk;
 
@@ -157,11 +158,22 @@ module link_transmitter (
   end
 
   // RECORD COUNT
-  assign count_load = emit & last & ((current == SEQ_RECORD) | (current == SEQ_END));
+  // The count runs one cycle behind the sequencer, so the sequence decode stays out of the
+  // gate's enable. The end of pixel sends the count in its second word, at least two cycles
+  // after the last word of the last record.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_end <= 1'b0;
+      pixel_end  <= 1'b0;
+    end else begin
+      record_end <= emit & last & (current == SEQ_RECORD);
+      pixel_end  <= emit & last & (current == SEQ_END);
+    end
+  end
 
   clock_gate u_count_gate (
     .clk         (clk),
-    .enable      (count_load || !rst_n),
+    .enable      (record_end || pixel_end || !rst_n),
     .test_enable (scan_enable),
     .gated_clk   (count_clk)
   );
@@ -170,7 +182,7 @@ module link_transmitter (
     if (!rst_n) begin
       record_count <= '0;
     end else begin
-      record_count <= (current == SEQ_END) ? 16'd0 : record_count + 16'd1;
+      record_count <= pixel_end ? 16'd0 : record_count + 16'd1;
     end
   end
 
