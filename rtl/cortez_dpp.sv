@@ -476,6 +476,7 @@ module cortez_dpp (
   event_arbiter u_arbiter (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_enable     (scan_enable_core),
     .event_valid     (event_valid),
     .event_energy    (event_energy),
     .event_rise      (event_rise),
@@ -497,6 +498,7 @@ module cortez_dpp (
   event_pipeline u_pipeline (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_enable     (scan_enable_core),
     .grant_valid     (grant_valid),
     .grant_channel   (grant_channel),
     .grant_energy    (grant_energy),
@@ -531,6 +533,7 @@ module cortez_dpp (
   histogram_bank u_hist0 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_enable     (scan_enable_core),
     .event_valid     (detector_event[0]),
     .event_bin       (bin),
     .event_bank      (bin_bank),
@@ -558,6 +561,7 @@ module cortez_dpp (
   histogram_bank u_hist1 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_enable     (scan_enable_core),
     .event_valid     (detector_event[1]),
     .event_bin       (bin),
     .event_bank      (bin_bank),
@@ -585,6 +589,7 @@ module cortez_dpp (
   histogram_bank u_hist2 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_enable     (scan_enable_core),
     .event_valid     (detector_event[2]),
     .event_bin       (bin),
     .event_bank      (bin_bank),
@@ -612,6 +617,7 @@ module cortez_dpp (
   histogram_bank u_hist3 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_enable     (scan_enable_core),
     .event_valid     (detector_event[3]),
     .event_bin       (bin),
     .event_bank      (bin_bank),
@@ -717,6 +723,7 @@ module cortez_dpp (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .test_mode      (test_mode_core),
+    .scan_enable    (scan_enable_core),
     .out_ready      (out_ready_core),
     .header_ready   (header_ready),
     .header_only    (header_only),
