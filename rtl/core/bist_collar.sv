@@ -2,8 +2,7 @@
 module bist_collar #(
   parameter int ADDR_WIDTH = 10,
   parameter int DATA_WIDTH = 32,
-  parameter int DEPTH      = 1024,
-  parameter bit CLOCK_GATE = 1'b0       // set where the parent carries scan_enable
+  parameter int DEPTH      = 1024
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -45,16 +44,12 @@ module bist_collar #(
   // so the collar's clock is stopped there.
   logic collar_clk;
 
-  if (CLOCK_GATE) begin : g_gate
-    clock_gate u_collar_gate (
-      .clk         (clk),
-      .enable      (bist_active | active_q | bist_clear | clear_q | ~rst_n),
-      .test_enable (scan_enable),
-      .gated_clk   (collar_clk)
-    );
-  end else begin : g_free
-    assign collar_clk = clk;
-  end
+  clock_gate u_collar_gate (
+    .clk         (clk),
+    .enable      (bist_active | active_q | bist_clear | clear_q | ~rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (collar_clk)
+  );
 
   always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -536,7 +536,7 @@ module histogram_bank (
   ) u_collar0 (
     .clk              (clk),
     .rst_n            (rst_n),
-    .scan_enable      (1'b0),
+    .scan_enable      (scan_enable),
     .bist_active      (bist_active),
     .bist_enable      (bist_enable),
     .bist_write       (bist_write),
@@ -561,7 +561,7 @@ module histogram_bank (
   ) u_collar1 (
     .clk              (clk),
     .rst_n            (rst_n),
-    .scan_enable      (1'b0),
+    .scan_enable      (scan_enable),
     .bist_active      (bist_active),
     .bist_enable      (bist_enable),
     .bist_write       (bist_write),

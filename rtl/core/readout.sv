@@ -295,8 +295,7 @@ module readout (
   bist_collar #(
     .ADDR_WIDTH (8),
     .DATA_WIDTH (48),
-    .DEPTH      (256),
-    .CLOCK_GATE (1'b1)
+    .DEPTH      (256)
   ) u_fifo_collar (
     .clk              (clk),
     .rst_n            (rst_n),

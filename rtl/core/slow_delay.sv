@@ -610,8 +610,7 @@ module slow_delay (
   bist_collar #(
     .ADDR_WIDTH (8),
     .DATA_WIDTH (64),
-    .DEPTH      (256),
-    .CLOCK_GATE (1'b1)
+    .DEPTH      (256)
   ) u_collar (
     .clk              (clk),
     .rst_n            (rst_n),
