@@ -63,6 +63,24 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# PARTITION BENCH
+# The chip bench reads the event outputs only with event_valid and starts every register at zero.
+# This bench drives the partition alone and checks its outputs in every cycle. Its runs start
+# with rst_n already low from zeros, from ones and from five random register states, because a
+# register behind a gate that is shut in reset would keep such a start value.
+[[extra_bench]]
+top = "dpp_channel_tb"
+files = ["tests/channel/dpp_channel_tb.sv"]
+plusargs = [
+  "+verilator+rand+reset+0",
+  "+verilator+rand+reset+1",
+  "+verilator+rand+reset+2 +verilator+seed+3",
+  "+verilator+rand+reset+2 +verilator+seed+5",
+  "+verilator+rand+reset+2 +verilator+seed+8",
+  "+verilator+rand+reset+2 +verilator+seed+13",
+  "+verilator+rand+reset+2 +verilator+seed+21",
+]
+
 # MUTANTS
 [[mutants.keep]]
 module = "clock_gate"

@@ -2,6 +2,7 @@
 module baseline (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_enable,
   input  logic               control_valid,
   input  logic               control_token,
   input  logic               control_last,
@@ -53,37 +54,77 @@ module baseline (
   // Steps reach this unit at least three cycles apart, so the update takes three cycles
   // and writes the baseline before the next step reads it.
   logic signed [31:0] target;
+  logic               update_start;
   logic               update1;
   logic signed [32:0] difference1;
   logic               update2;
   logic signed [31:0] correction2;
+  logic               load_start;
   logic signed [31:0] updated;
+  logic               difference_clk;
+  logic               correction_clk;
+  logic               value_clk;
 
-  assign target = {step_acc, 6'd0};
+  assign target       = {step_acc, 6'd0};
+  assign update_start = step_valid && step_update && !step_load;
+  assign load_start   = step_valid && step_load;
 
-  // The result lies between the old baseline and the target, so 32 bits hold it.
+  clock_gate u_difference_gate (
+    .clk         (clk),
+    .enable      (update_start),
+    .test_enable (scan_enable),
+    .gated_clk   (difference_clk)
+  );
+
+  clock_gate u_correction_gate (
+    .clk         (clk),
+    .enable      (update1),
+    .test_enable (scan_enable),
+    .gated_clk   (correction_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      update1     <= 1'b0;
+      update1 <= 1'b0;
+      update2 <= 1'b0;
+    end else begin
+      update1 <= update_start;
+      update2 <= update1;
+    end
+  end
+
+  always_ff @(posedge difference_clk or negedge rst_n) begin
+    if (!rst_n) begin
       difference1 <= '0;
-      update2     <= 1'b0;
+    end else begin
+      difference1 <= 33'(target) - 33'(baseline_value);
+    end
+  end
+
+  // The result lies between the old baseline and the target, so 32 bits hold it.
+  always_ff @(posedge correction_clk or negedge rst_n) begin
+    if (!rst_n) begin
       correction2 <= '0;
     end else begin
-      update1     <= step_valid && step_update && !step_load;
-      difference1 <= 33'(target) - 33'(baseline_value);
-      update2     <= update1;
       correction2 <= 32'(difference1 >>> baseline_shift);
     end
   end
 
   assign updated = baseline_value + correction2;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_value_gate (
+    .clk         (clk),
+    .enable      (load_start || update2),
+    .test_enable (scan_enable),
+    .gated_clk   (value_clk)
+  );
+
+  always_ff @(posedge value_clk or negedge rst_n) begin
     if (!rst_n) begin
       baseline_value <= '0;
-    end else if (step_valid && step_load) begin
+    end else if (load_start) begin
       baseline_value <= target;
-    end else if (update2) begin
+    end else begin
       baseline_value <= updated;
     end
   end

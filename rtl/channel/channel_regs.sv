@@ -4,6 +4,7 @@ module channel_regs
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
   input  logic        reg_write,
   input  logic [3:0]  reg_addr,
   input  logic [15:0] reg_wdata,
@@ -91,14 +92,80 @@ module channel_regs
   assign write_baseline  = write_q && (addr_q == ADDR_BASELINE_SHIFT);
   assign write_energy    = write_q && (addr_q == ADDR_ENERGY_SHIFT);
 
+  // The 16-bit settings each load through their own clock gate. The four-bit ones are too
+  // small to pay for a gate and keep their load enables.
+  logic threshold_clk;
+  logic pileup_clk;
+  logic ramp_clk;
+  logic veto_clk;
+
+  // Each gate in this module is also open while rst_n is low, because its registers are read
+  // before their first load. A simulation that starts in reset sees no reset edge, and a register
+  // behind a closed gate would keep its start value.
+  clock_gate u_threshold_gate (
+    .clk         (clk),
+    .enable      (!rst_n || write_threshold),
+    .test_enable (scan_enable),
+    .gated_clk   (threshold_clk)
+  );
+
+  clock_gate u_pileup_gate (
+    .clk         (clk),
+    .enable      (!rst_n || write_pileup),
+    .test_enable (scan_enable),
+    .gated_clk   (pileup_clk)
+  );
+
+  clock_gate u_ramp_gate (
+    .clk         (clk),
+    .enable      (!rst_n || write_ramp),
+    .test_enable (scan_enable),
+    .gated_clk   (ramp_clk)
+  );
+
+  clock_gate u_veto_gate (
+    .clk         (clk),
+    .enable      (!rst_n || write_veto),
+    .test_enable (scan_enable),
+    .gated_clk   (veto_clk)
+  );
+
+  always_ff @(posedge threshold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold <= 16'd200;
+    end else begin
+      threshold <= wdata_q;
+    end
+  end
+
+  always_ff @(posedge pileup_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pileup_length <= 16'd8;
+    end else begin
+      pileup_length <= wdata_q;
+    end
+  end
+
+  always_ff @(posedge ramp_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ramp_threshold <= 16'd4000;
+    end else begin
+      ramp_threshold <= wdata_q;
+    end
+  end
+
+  always_ff @(posedge veto_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      veto_length <= 16'd0;
+    end else begin
+      veto_length <= wdata_q;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rise_q         <= FAST_WIDTH'(3);
       flat_q         <= FAST_WIDTH'(2);
-      threshold      <= 16'd200;
-      pileup_length  <= 16'd8;
-      ramp_threshold <= 16'd4000;
-      veto_length    <= 16'd0;
       baseline_shift <= 4'd4;
       energy_shift   <= 4'd5;
     end else begin
@@ -107,18 +174,6 @@ module channel_regs
       end
       if (flat_accept) begin
         flat_q <= wdata_q[FAST_WIDTH-1:0];
-      end
-      if (write_threshold) begin
-        threshold <= wdata_q;
-      end
-      if (write_pileup) begin
-        pileup_length <= wdata_q;
-      end
-      if (write_ramp) begin
-        ramp_threshold <= wdata_q;
-      end
-      if (write_veto) begin
-        veto_length <= wdata_q;
       end
       if (write_baseline) begin
         baseline_shift <= wdata_q[3:0];
@@ -133,32 +188,71 @@ module channel_regs
   assign fast_flat = 8'(flat_q);
 
   // EVENT COUNTERS
-  // Increments are registered first, off the end of the control-stage logic.
+  // Increments are registered first, off the end of the control-stage logic, and each
+  // registered increment is also its counter's clock enable.
   logic        trigger_q;
   logic        event_q;
   logic [1:0]  pileup_q;
   logic [15:0] triggers;
   logic [15:0] events;
   logic [15:0] pileups;
+  logic        triggers_clk;
+  logic        events_clk;
+  logic        pileups_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trigger_q <= 1'b0;
       event_q   <= 1'b0;
       pileup_q  <= '0;
-      triggers  <= '0;
-      events    <= '0;
-      pileups   <= '0;
     end else begin
       trigger_q <= count_trigger;
       event_q   <= count_event;
       pileup_q  <= count_pileup;
-      if (trigger_q) begin
-        triggers <= triggers + 16'd1;
-      end
-      if (event_q) begin
-        events <= events + 16'd1;
-      end
+    end
+  end
+
+  clock_gate u_triggers_gate (
+    .clk         (clk),
+    .enable      (!rst_n || trigger_q),
+    .test_enable (scan_enable),
+    .gated_clk   (triggers_clk)
+  );
+
+  clock_gate u_events_gate (
+    .clk         (clk),
+    .enable      (!rst_n || event_q),
+    .test_enable (scan_enable),
+    .gated_clk   (events_clk)
+  );
+
+  clock_gate u_pileups_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (pileup_q != 2'd0)),
+    .test_enable (scan_enable),
+    .gated_clk   (pileups_clk)
+  );
+
+  always_ff @(posedge triggers_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      triggers <= '0;
+    end else begin
+      triggers <= triggers + 16'd1;
+    end
+  end
+
+  always_ff @(posedge events_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      events <= '0;
+    end else begin
+      events <= events + 16'd1;
+    end
+  end
+
+  always_ff @(posedge pileups_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pileups <= '0;
+    end else begin
       pileups <= pileups + 16'(pileup_q);
     end
   end

@@ -79,16 +79,37 @@ module dpp_channel (
 
   // SLOW SETTINGS
   // The channel works on a second copy of L and G, so a change restarts the channel in the
-  // cycle that the copy takes the new value.
+  // cycle that the copy takes the new value. The sums follow one cycle later, so the gate
+  // stays open for that cycle too.
   logic [7:0] rise_length;
   logic [7:0] flat_length;
   logic       slow_change;
+  logic       slow_change_q;
   logic [8:0] span;
   logic [8:0] capture_delay;
+  logic       settings_clk;
 
   assign slow_change = (slow_rise_q != rise_length) || (slow_flat_q != flat_length);
 
+  // The gate is also open while rst_n is low, because the settings are read from reset on. A
+  // simulation that starts in reset sees no reset edge, and a register behind a closed gate would
+  // keep its start value.
+  clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (!rst_n || slow_change || slow_change_q),
+    .test_enable (scan_enable),
+    .gated_clk   (settings_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slow_change_q <= 1'b0;
+    end else begin
+      slow_change_q <= slow_change;
+    end
+  end
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       rise_length   <= 8'd16;
       flat_length   <= 8'd8;
@@ -122,6 +143,7 @@ module dpp_channel (
   channel_regs u_regs (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_enable    (scan_enable),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),
     .reg_wdata      (reg_wdata),
@@ -212,6 +234,7 @@ module dpp_channel (
   ramp_detect u_ramp (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_enable    (scan_enable),
     .shaped_valid   (shaped_valid),
     .shaped_value   (shaped_value),
     .ramp_threshold (ramp_threshold),
@@ -282,6 +305,7 @@ module dpp_channel (
   baseline u_baseline (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_enable    (scan_enable),
     .control_valid  (control_valid),
     .control_token  (control_token),
     .control_last   (control_last),
@@ -304,6 +328,7 @@ module dpp_channel (
   peak_capture u_peak (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_enable   (scan_enable),
     .control_valid (control_valid),
     .control_token (control_token),
     .control_last  (control_last),

@@ -38,17 +38,37 @@ module fast_shaper
   assign next_flat = fast_rise + fast_flat;
   assign next_end  = next_flat + fast_rise;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic index_clk;
+
+  clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (sample_valid && sample_token),
+    .test_enable (scan_enable),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
     if (!rst_n) begin
       index_rise <= '0;
       index_flat <= '0;
       index_end  <= '0;
-    end else if (sample_valid && sample_token) begin
+    end else begin
       index_rise <= INDEX_WIDTH'(fast_rise - 8'd1);
       index_flat <= INDEX_WIDTH'(next_flat - 8'd1);
       index_end  <= INDEX_WIDTH'(next_end - 8'd1);
     end
   end
+
+  // SAMPLE CLOCK
+  // The fill count, the delay line and the stage 1 sample registers load with each sample.
+  logic line_clk;
+
+  clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (sample_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (line_clk)
+  );
 
   // FILL COUNT
   // Samples since the restart, saturating at FAST_LENGTH; older positions of the line read as zero.
@@ -59,24 +79,16 @@ module fast_shaper
   assign fill_before = sample_token ? '0 : fill;
   assign fill_after  = (fill_before == FILL_WIDTH'(FAST_LENGTH)) ? fill_before : fill_before + 1'b1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge line_clk or negedge rst_n) begin
     if (!rst_n) begin
       fill <= '0;
-    end else if (sample_valid) begin
+    end else begin
       fill <= fill_after;
     end
   end
 
   // DELAY LINE
-  logic                line_clk;
-  logic [13:0]         line [FAST_LENGTH];
-
-  clock_gate u_line_gate (
-    .clk         (clk),
-    .enable      (sample_valid),
-    .test_enable (scan_enable),
-    .gated_clk   (line_clk)
-  );
+  logic [13:0] line [FAST_LENGTH];
 
   always_ff @(posedge line_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -92,6 +104,8 @@ module fast_shaper
   end
 
   // STAGE 1: TAP SELECT
+  // Valid and token run on the free clock. The rest is read only behind a valid and takes the
+  // sample clock.
   logic        valid1;
   logic        token1;
   logic        last1;
@@ -103,8 +117,16 @@ module fast_shaper
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid1    <= 1'b0;
-      token1    <= 1'b0;
+      valid1 <= 1'b0;
+      token1 <= 1'b0;
+    end else begin
+      valid1 <= sample_valid;
+      token1 <= sample_valid && sample_token;
+    end
+  end
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
+    if (!rst_n) begin
       last1     <= 1'b0;
       full1     <= 1'b0;
       sample1   <= '0;
@@ -112,8 +134,6 @@ module fast_shaper
       tap_flat1 <= '0;
       tap_end1  <= '0;
     end else begin
-      valid1    <= sample_valid;
-      token1    <= sample_valid && sample_token;
       last1     <= sample_last;
       full1     <= (fill_after == FILL_WIDTH'(FAST_LENGTH));
       sample1   <= sample_data;
@@ -129,25 +149,40 @@ module fast_shaper
   logic               last2;
   logic               full2;
   logic signed [15:0] step2;
+  logic               step_clk;
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (valid1),
+    .test_enable (scan_enable),
+    .gated_clk   (step_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid2 <= 1'b0;
       token2 <= 1'b0;
-      last2  <= 1'b0;
-      full2  <= 1'b0;
-      step2  <= '0;
     end else begin
       valid2 <= valid1;
       token2 <= token1;
-      last2  <= last1;
-      full2  <= full1;
-      step2  <= $signed({2'b00, sample1}) - $signed({2'b00, tap_rise1})
-                - $signed({2'b00, tap_flat1}) + $signed({2'b00, tap_end1});
+    end
+  end
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last2 <= 1'b0;
+      full2 <= 1'b0;
+      step2 <= '0;
+    end else begin
+      last2 <= last1;
+      full2 <= full1;
+      step2 <= $signed({2'b00, sample1}) - $signed({2'b00, tap_rise1})
+               - $signed({2'b00, tap_flat1}) + $signed({2'b00, tap_end1});
     end
   end
 
   // STAGE 3: ACCUMULATOR
+  // The gate replaces the load enable, so the loop stays one adder and one register.
   logic               valid3;
   logic               token3;
   logic               last3;
@@ -155,26 +190,38 @@ module fast_shaper
   logic signed [19:0] value3;
   logic signed [19:0] previous3;
   logic signed [19:0] value_base;
+  logic               value_clk;
 
   assign value_base = token2 ? '0 : value3;
 
+  clock_gate u_value_gate (
+    .clk         (clk),
+    .enable      (valid2),
+    .test_enable (scan_enable),
+    .gated_clk   (value_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid3    <= 1'b0;
-      token3    <= 1'b0;
+      valid3 <= 1'b0;
+      token3 <= 1'b0;
+    end else begin
+      valid3 <= valid2;
+      token3 <= token2;
+    end
+  end
+
+  always_ff @(posedge value_clk or negedge rst_n) begin
+    if (!rst_n) begin
       last3     <= 1'b0;
       full3     <= 1'b0;
       value3    <= '0;
       previous3 <= '0;
     end else begin
-      valid3  <= valid2;
-      token3  <= token2;
-      last3   <= last2;
-      full3   <= full2;
-      if (valid2) begin
-        value3    <= value_base + 20'(step2);
-        previous3 <= value_base;
-      end
+      last3     <= last2;
+      full3     <= full2;
+      value3    <= value_base + 20'(step2);
+      previous3 <= value_base;
     end
   end
 

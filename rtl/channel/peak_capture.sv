@@ -2,6 +2,7 @@
 module peak_capture (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_enable,
   input  logic               control_valid,
   input  logic               control_token,
   input  logic               control_last,
@@ -89,14 +90,26 @@ module peak_capture (
   assign capture_now = control_valid && control_last && candidate_mid && (count_mid == 9'd1);
 
   // STEP COUNTDOWNS
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic control_clk;
+
+  // The gate is also open while rst_n is low, because the pile-up window is read before the
+  // first sample loads it. A simulation that starts in reset sees no reset edge, and a
+  // register behind a closed gate would keep its start value.
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (!rst_n || control_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       candidate       <= 1'b0;
       candidate_count <= '0;
       window_count    <= '0;
       previous        <= 1'b0;
       since_trigger   <= '0;
-    end else if (control_valid) begin
+    end else begin
       previous      <= previous_before || trigger;
       since_trigger <= trigger ? 16'd0 : (since_before == 16'hffff) ? since_before : since_before + 16'd1;
       if (control_last) begin
@@ -114,19 +127,36 @@ module peak_capture (
   assign pileup = (window_count != 9'd0);
 
   // CAPTURE STAGE: ENERGY BEFORE SCALING
+  logic               energy_start;
   logic               energy_valid;
   logic [7:0]         energy_rise;
   logic signed [26:0] energy_raw;
+  logic               energy_clk;
+
+  assign energy_start = step_valid && step_capture;
+
+  clock_gate u_energy_gate (
+    .clk         (clk),
+    .enable      (energy_start),
+    .test_enable (scan_enable),
+    .gated_clk   (energy_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       energy_valid <= 1'b0;
-      energy_rise  <= '0;
-      energy_raw   <= '0;
     end else begin
-      energy_valid <= step_valid && step_capture;
-      energy_rise  <= step_rise;
-      energy_raw   <= 27'(step_acc) - 27'(baseline >>> 6);
+      energy_valid <= energy_start;
+    end
+  end
+
+  always_ff @(posedge energy_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_rise <= '0;
+      energy_raw  <= '0;
+    end else begin
+      energy_rise <= step_rise;
+      energy_raw  <= 27'(step_acc) - 27'(baseline >>> 6);
     end
   end
 
@@ -138,6 +168,7 @@ module peak_capture (
   logic [15:0]        peak_energy;
   logic [7:0]         peak_rise;
   logic               peak_bank;
+  logic               peak_clk;
 
   assign energy_shifted = energy_raw >>> energy_shift;
 
@@ -151,19 +182,30 @@ module peak_capture (
     end
   end
 
+  clock_gate u_peak_gate (
+    .clk         (clk),
+    .enable      (energy_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (peak_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      peak_valid  <= 1'b0;
+      peak_valid <= 1'b0;
+    end else begin
+      peak_valid <= energy_valid && !dwell_dead && !dwell_blank;
+    end
+  end
+
+  always_ff @(posedge peak_clk or negedge rst_n) begin
+    if (!rst_n) begin
       peak_energy <= '0;
       peak_rise   <= '0;
       peak_bank   <= 1'b0;
     end else begin
-      peak_valid <= energy_valid && !dwell_dead && !dwell_blank;
-      if (energy_valid) begin
-        peak_energy <= energy_clamped;
-        peak_rise   <= energy_rise;
-        peak_bank   <= dwell_bank;
-      end
+      peak_energy <= energy_clamped;
+      peak_rise   <= energy_rise;
+      peak_bank   <= dwell_bank;
     end
   end
 

@@ -2,6 +2,7 @@
 module ramp_detect (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_enable,
   input  logic               shaped_valid,
   input  logic signed [19:0] shaped_value,
   input  logic [15:0]        ramp_threshold,
@@ -49,10 +50,22 @@ module ramp_detect (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic veto_clk;
+
+  // The gate is also open while rst_n is low, because the veto state is read before the first
+  // sample loads it. A simulation that starts in reset sees no reset edge, and a register behind
+  // a closed gate would keep its start value.
+  clock_gate u_veto_gate (
+    .clk         (clk),
+    .enable      (!rst_n || control_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (veto_clk)
+  );
+
+  always_ff @(posedge veto_clk or negedge rst_n) begin
     if (!rst_n) begin
       veto_count <= '0;
-    end else if (control_valid) begin
+    end else begin
       veto_count <= count_after;
     end
   end

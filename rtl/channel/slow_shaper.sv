@@ -42,20 +42,40 @@ module slow_shaper (
   logic [15:0] group_next;
   logic [15:0] group_total;
   logic        group_start;
+  logic        sum_clk;
+  logic        total_clk;
 
   assign group_next = ((sample_token || group_start) ? 16'd0 : group_sum) + 16'(sample_data);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (sample_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (sum_clk)
+  );
+
+  clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (sample_valid && sample_last),
+    .test_enable (scan_enable),
+    .gated_clk   (total_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       group_sum   <= '0;
-      group_total <= '0;
       group_start <= 1'b1;
-    end else if (sample_valid) begin
+    end else begin
       group_sum   <= group_next;
       group_start <= sample_last;
-      if (sample_last) begin
-        group_total <= group_next;
-      end
+    end
+  end
+
+  always_ff @(posedge total_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_total <= '0;
+    end else begin
+      group_total <= group_next;
     end
   end
 
@@ -250,22 +270,46 @@ module slow_shaper (
   assign tap_first    = (tap_index == 2'd1);
   assign tap_signed   = (tap_index == 2'd3) ? $signed({2'b00, tap_value}) : -$signed({2'b00, tap_value});
 
+  logic addend_clk;
+  logic acc_clk;
+
+  clock_gate u_addend_gate (
+    .clk         (clk),
+    .enable      (tap_for_head),
+    .test_enable (scan_enable),
+    .gated_clk   (addend_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       addend_valid <= 1'b0;
+    end else begin
+      addend_valid <= tap_for_head;
+    end
+  end
+
+  always_ff @(posedge addend_clk or negedge rst_n) begin
+    if (!rst_n) begin
       addend_first <= 1'b0;
       addend       <= '0;
     end else begin
-      addend_valid <= tap_for_head;
       addend_first <= tap_first && head.first;
       addend       <= (tap_first ? $signed({2'b00, head.sum}) : 18'sd0) + tap_signed;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate replaces the load enable, so the loop stays one adder and one register.
+  clock_gate u_acc_gate (
+    .clk         (clk),
+    .enable      (addend_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk or negedge rst_n) begin
     if (!rst_n) begin
       step_acc <= '0;
-    end else if (addend_valid) begin
+    end else begin
       step_acc <= (addend_first ? 26'sd0 : step_acc) + 26'(addend);
     end
   end
@@ -281,32 +325,61 @@ module slow_shaper (
   end
 
   // STEP FLAGS
-  // They follow the last addend, so they line up with the finished acc(m).
+  // They follow the last addend, so they line up with the finished acc(m). Every reader
+  // qualifies them with step_valid, so they load only with their valid.
   logic       last_valid;
   logic       last_capture;
   logic [7:0] last_rise;
   logic       last_load;
   logic       last_update;
+  logic       last_clk;
+  logic       flags_clk;
+
+  clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_enable),
+    .gated_clk   (last_clk)
+  );
+
+  clock_gate u_flags_gate (
+    .clk         (clk),
+    .enable      (last_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (flags_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_valid   <= 1'b0;
+      last_valid <= 1'b0;
+      step_valid <= 1'b0;
+    end else begin
+      last_valid <= pop;
+      step_valid <= last_valid;
+    end
+  end
+
+  always_ff @(posedge last_clk or negedge rst_n) begin
+    if (!rst_n) begin
       last_capture <= 1'b0;
       last_rise    <= '0;
       last_load    <= 1'b0;
       last_update  <= 1'b0;
-      step_valid   <= 1'b0;
+    end else begin
+      last_capture <= head.capture && !guard && !slow_change;
+      last_rise    <= head.rise;
+      last_load    <= head.load;
+      last_update  <= head.update;
+    end
+  end
+
+  always_ff @(posedge flags_clk or negedge rst_n) begin
+    if (!rst_n) begin
       step_capture <= 1'b0;
       step_rise    <= '0;
       step_load    <= 1'b0;
       step_update  <= 1'b0;
     end else begin
-      last_valid   <= pop;
-      last_capture <= head.capture && !guard && !slow_change;
-      last_rise    <= head.rise;
-      last_load    <= head.load;
-      last_update  <= head.update;
-      step_valid   <= last_valid;
       step_capture <= last_capture;
       step_rise    <= last_rise;
       step_load    <= last_load;
