@@ -359,6 +359,23 @@ sim-bist-rtl:
 	$(netlist_sim) bist --rtl --name bist_rtl
 	$(netlist_sim) --expect-fail bist --rtl --stuck --name bist_rtl
 
+# CLOCK GATE DUTY
+# The chip bench's workload run with a counter bound into every clock_gate, which lists the share of
+# core clock cycles in which each gate is open. Yosys lists the gates of the RTL, and a gate without
+# a line, or a failing run, is a miss. The bad cases are a run whose stimulus does not exist and the
+# workload's log with its first gate line taken out.
+GATE_DUTY_DIR ?= build/gate_duty
+gate_duty = $(PYTHON_EXE) tests/power/gate_duty.py --work $(GATE_DUTY_DIR)
+
+.PHONY: gate-duty gate-duty-bad
+gate-duty:
+	$(gate_duty)
+
+gate-duty-bad: gate-duty
+	$(gate_duty) --test no_such_case --expect-fail
+	sed '0,/^GATE /{/^GATE /d}' $(GATE_DUTY_DIR)/workload.log > $(GATE_DUTY_DIR)/missing_line.log
+	$(gate_duty) --log $(GATE_DUTY_DIR)/missing_line.log --expect-fail
+
 # PIN LIST
 # doc/pin_list.rst is written from the chip database and the interface document. The check fails
 # when the database disagrees with the interface's pin table or the plan's pad order, or when the

@@ -43,6 +43,10 @@ step top_bench signoff_only signoff/cortez_dpp.toml lock,design,bench,mutants,co
 # A fault planted in each macro in turn, each showing its own bit of BIST_FLAGS
 step bist_rtl make sim-bist-rtl
 
+# CLOCK GATE DUTY
+# Every gate's share of open cycles on the workload, then the harness's own bad cases
+step gate_duty make gate-duty-bad
+
 # FLOW THROUGH GLOBAL PLACEMENT, EARLY SIGN-OFF, FLOORPLAN CHECK
 step flow make ci-flow NUM_CORES="$jobs"
 step floorplan_check_bad_input make floorplan-check-bad
