@@ -440,6 +440,190 @@ Clocking
 
 Behind each test clock mux the rising-edge and falling-edge capture registers have separate branches. The input pad's fall is about 1 ns slower than its rise at the slow corner, so the rising branch is delayed until no falling register is more than 0.4 ns after its domain's mean arrival. ``out_clk`` leaves through its register and pad on the same branch as the link data, with a delay cell ahead of the register.
 
+Clock gates of the partition
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.0 clocks 791 of the partition's 1,013 register bits through 28 ``clock_gate`` instances, where release 1.1 had 205 bits behind four gates. A gate's enable is the full load condition of its group, taken from a register or from one or two gates after one, and its test enable is ``scan_enable``, so shift clocks every register and capture keeps the functional enable. A gated register has no load enable of its own, so a stuck enable changes what it holds. Each gate serves registers of one module instance and drives one clock buffer placed among them.
+
+The gates of registers that are read before their first load (the settings and their copy, the event counters, the veto count and the pile-up state) are also open while ``rst_n`` is low. The reset is asynchronous, but a simulation that starts with ``rst_n`` already low sees no reset edge, and a register behind a shut gate would keep its start value. Every other gated group is loaded before it is read after a reset or restart. The partition's own testbench (``tests/channel/dpp_channel_tb.sv``, an extra bench of the partition's sign-off) starts from zeros, ones and random register values with ``rst_n`` already low and reads every register's reset value, which shows a gate that is shut in reset.
+
+The duty is the share of core clock cycles in which the gate is open on the chip bench's ``workload`` run, measured for ``u_channel0`` by ``make gate-duty``. The other channels agree within 0.0001, except where a gate follows the channel's own pulses: the baseline gates (0.079 to 0.090 over the four channels), the energy and peak gates (0.0006 to 0.0016) and the event counters (up to 0.0032). The saving comes from the partition's per-instance sign-off power table of release 1.1 (run 4 of ``runs/top_signoff.rst``, typical corner, workload activity): the group's present power, less 0.3 uW per bit and the duty times the present power for the gated bits, less 5 uW for the gate. The delay line's gate exists already, so its row counts only the 62 bits it gains. The settings row also pays about 4 uW for the new ``slow_change_q`` register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Bits
+     - Enable
+     - Duty
+     - Saving (mW)
+   * - ``u_settings_gate``
+     - ``rise_length``, ``flat_length``, ``span``, ``capture_delay``
+     - 34
+     - ``slow_change`` or ``slow_change_q`` (L or G differs from the channel's copy in this or the previous cycle), or reset
+     - 0.0007
+     - 0.129
+   * - ``u_regs.u_threshold_gate``
+     - ``threshold``
+     - 16
+     - write to ``THRESHOLD``, or reset
+     - 0.0008
+     - 0.060
+   * - ``u_regs.u_pileup_gate``
+     - ``pileup_length``
+     - 16
+     - write to ``PILEUP``, or reset
+     - 0.0008
+     - 0.060
+   * - ``u_regs.u_ramp_gate``
+     - ``ramp_threshold``
+     - 16
+     - write to ``RAMP_THRESHOLD``, or reset
+     - 0.0007
+     - 0.059
+   * - ``u_regs.u_veto_gate``
+     - ``veto_length``
+     - 16
+     - write to ``VETO``, or reset
+     - 0.0007
+     - 0.059
+   * - ``u_regs.u_triggers_gate``
+     - ``triggers``
+     - 16
+     - ``trigger_q``, or reset
+     - 0.0020
+     - 0.053
+   * - ``u_regs.u_events_gate``
+     - ``events``
+     - 16
+     - ``event_q``, or reset
+     - 0.0013
+     - 0.054
+   * - ``u_regs.u_pileups_gate``
+     - ``pileups``
+     - 16
+     - ``pileup_q`` nonzero, or reset
+     - 0.0012
+     - 0.055
+   * - ``u_fast.u_index_gate``
+     - tap positions ``index_*``
+     - 9
+     - sample with a restart token
+     - 0.0000
+     - 0.033
+   * - ``u_fast.u_line_gate``
+     - delay line (112, release 1.1), ``fill``, stage 1 sample, taps, last and full flags
+     - 174
+     - ``sample_valid``
+     - 0.4984
+     - 0.103
+   * - ``u_fast.u_step_gate``
+     - ``step2``, ``last2``, ``full2``
+     - 18
+     - ``valid1``
+     - 0.4984
+     - 0.073
+   * - ``u_fast.u_value_gate``
+     - accumulator ``value3``, ``previous3``, ``last3``, ``full3``
+     - 42
+     - ``valid2``
+     - 0.4984
+     - 0.077
+   * - ``u_ramp.u_veto_gate``
+     - ``veto_count``
+     - 16
+     - ``control_valid``, or reset
+     - 0.4992
+     - 0.025
+   * - ``u_slow.u_sum_gate``
+     - ``group_sum``, ``group_start``
+     - 17
+     - ``sample_valid``
+     - 0.4984
+     - 0.033
+   * - ``u_slow.u_total_gate``
+     - ``group_total``
+     - 16
+     - ``sample_valid`` and ``sample_last``
+     - 0.1246
+     - 0.043
+   * - ``u_slow.g_entry[0:2].u_entry_gate``
+     - one step queue entry each (release 1.1)
+     - 3 x 31
+     - push into that entry
+     - 0.0415
+     - 0
+   * - ``u_slow.u_addend_gate``
+     - ``addend``, ``addend_first``
+     - 19
+     - tap for the head step (``tap_for_head``)
+     - 0.3738
+     - 0.056
+   * - ``u_slow.u_acc_gate``
+     - accumulator ``step_acc``
+     - 26
+     - ``addend_valid``
+     - 0.3738
+     - 0.075
+   * - ``u_slow.u_last_gate``
+     - ``last_capture``, ``last_rise``, ``last_load``, ``last_update``
+     - 11
+     - ``pop``
+     - 0.1246
+     - 0.031
+   * - ``u_slow.u_flags_gate``
+     - ``step_capture``, ``step_rise``, ``step_load``, ``step_update``
+     - 11
+     - ``last_valid``
+     - 0.1246
+     - 0.032
+   * - ``u_baseline.u_difference_gate``
+     - ``difference1``
+     - 33
+     - step that may update the baseline (``update_start``)
+     - 0.0829
+     - 0.139
+   * - ``u_baseline.u_correction_gate``
+     - ``correction2``
+     - 32
+     - ``update1``
+     - 0.0829
+     - 0.134
+   * - ``u_baseline.u_value_gate``
+     - ``baseline_value``
+     - 32
+     - baseline load at step 2L + G, or ``update2``
+     - 0.0829
+     - 0.117
+   * - ``u_peak.u_control_gate``
+     - ``candidate``, ``candidate_count``, ``window_count``, ``previous``, ``since_trigger``
+     - 36
+     - ``control_valid``, or reset
+     - 0.4992
+     - 0.060
+   * - ``u_peak.u_energy_gate``
+     - ``energy_raw``, ``energy_rise``
+     - 35
+     - captured step (``step_valid`` and ``step_capture``)
+     - 0.0006
+     - 0.158
+   * - ``u_peak.u_peak_gate``
+     - ``peak_energy``, ``peak_rise``, ``peak_bank``
+     - 25
+     - ``energy_valid``
+     - 0.0006
+     - 0.088
+
+The 586 newly gated bits drew 2.71 mW in release 1.1, and the expected saving is 1.81 mW of the partition's 9.35 mW. The clock tree's nets behind the gates also switch at the gates' duty, which the table does not count.
+
+These registers stay on the free clock:
+
+- Port registers (136 bits): ``sample_*_q``, ``tap_*_q``, ``slow_rise_q``, ``slow_flat_q``, ``dwell_*_q``, the register bus's ``write_q``, ``addr_q`` and ``wdata_q``, ``reg_rdata``, ``slow_write_*``, ``event_*`` and ``dead``. A gated port register would fall outside sign-off's port window of about 0.2 to 0.3 ns.
+- The valid, token, last and full flags that load in every cycle, the restart control, the tap queue's pointers and counts, and the registered count increments, each one to three bits.
+- ``FAST_RISE``, ``FAST_FLAT``, ``BASELINE_SHIFT`` and ``ENERGY_SHIFT``: four bits each, each with its own write condition, too small to pay for a gate.
+- The rise-time count (9 bits), the quiet count (10) and the slow step count with its refill state (11). They load with every control sample, and at a duty of 0.5 a gate would save about 10 uW on each, which its clock buffer would mostly take back.
+
 RTL freeze
 ----------
 
