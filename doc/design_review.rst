@@ -177,7 +177,7 @@ Revision 2 (see Cortez-DPP interface, section Memory BIST) was reviewed in the s
 Release 2.0 review
 ------------------
 
-Release 2.0 (see Cortez-DPP plan, section Release 2.0) was reviewed against the whole plan, the requirements, the kit's clock gate and sign-off's rules before the RTL was changed.
+Release 2.0 (Cortez-DPP plan, sections Clock gates of the partition, Clock gates of the chip and Power budget) was reviewed against the whole plan, the requirements, the kit's clock gate and sign-off's rules before the RTL was changed.
 
 .. list-table::
    :header-rows: 1

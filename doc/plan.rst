@@ -624,6 +624,158 @@ These registers stay on the free clock:
 - ``FAST_RISE``, ``FAST_FLAT``, ``BASELINE_SHIFT`` and ``ENERGY_SHIFT``: four bits each, each with its own write condition, too small to pay for a gate.
 - The rise-time count (9 bits), the quiet count (10) and the slow step count with its refill state (11). They load with every control sample, and at a duty of 0.5 a gate would save about 10 uW on each, which its clock buffer would mostly take back.
 
+Clock gates of the chip
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.0 adds 106 gates at the top to the 65 of release 1.1, under the same rules as the partition's. A gate serves the registers of one module instance, so a group spread over the die (the ten BIST collars, the four banks) has one gate at each instance. Gates of registers whose reset value is read, or that start a run from reset (the slow-delay step, job and setting copies, the link sequencer, the counters and the collars), are also open while ``rst_n`` is low, for the reason given above. ``histogram_bank`` gains a ``scan_enable`` port for its gates.
+
+The duty is the share of core cycles in which the gate is open on the ``workload`` run (``make gate-duty``). The saving is estimated from the chip's per-instance power table of release 1.1 in the same way as for the partition. Gates repeated per bank, channel or port are one row, with the saving of all of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - Registers
+     - Bits
+     - Enable
+     - Duty
+     - Saving (mW)
+   * - ``u_dwell.u_head_gate``
+     - copy of the head header entry
+     - 288
+     - ``head_refresh``, a register set after a header pop, an allocation or a snapshot
+     - 0.0012
+     - 1.109
+   * - ``u_dwell.u_pixel_gate``
+     - ``pixel_number``, ``lost``
+     - 48
+     - run start, dwell end, allocation or lost pixel
+     - 0.0009
+     - 0.185
+   * - ``u_dwell.g_time[0:4].u_high_gate``
+     - bits 47 to 8 of the dwell and live times
+     - 5 x 40
+     - a dwell boundary, or a carry out of bit 7
+     - 0.0037 to 0.0041
+     - 0.756, not counted
+   * - ``u_config`` command and read path (9 gates)
+     - packet count and parity, command fields, execute address and data, the three read stages
+     - 155
+     - the byte, packet end or read stage that loads each
+     - 0.0014 to 0.0064
+     - 0.526
+   * - ``u_config`` counters (6 gates)
+     - ``CMD_ERRORS``, ``READ_DROPS``, ADC drop counters, bits 31 to 8 of the sample counters
+     - 112
+     - the counted event below saturation, or a carry out of bit 7
+     - 0.0007 to 0.0027
+     - 0.229, and 0.177 of drop counters not counted
+   * - ``u_cmd.u_byte_gate``
+     - core-side byte fields of the command FIFO
+     - 11
+     - ``pop``
+     - 0.0064
+     - 0.038
+   * - ``u_bist.u_march_gate``
+     - March position and broadcast
+     - 30
+     - end of ARM, or state MARCH
+     - 0.0007
+     - 0.071
+   * - ``u_collar_gate`` in each of the ten collars
+     - broadcast, compare pipeline, read data
+     - 53 to 85
+     - ``bist_active``, its copy, ``bist_clear`` or its copy
+     - 0.0007
+     - 1.3
+   * - ``u_arbiter.g_held[0:3]``, ``u_grant_gate``
+     - held events, grant
+     - 167
+     - the channel's ``event_valid``; any request
+     - 0.0006 to 0.0041
+     - 0.609
+   * - ``u_pipeline.u_stage3_gate`` to ``u_bin_gate``
+     - data registers of stages 3 to 7
+     - 304
+     - the valid bit of the stage before
+     - 0.0041
+     - 0.949
+   * - ``u_hist<d>``: request, fetch, update, write (4 x 4)
+     - event stages, ``write_data``
+     - 4 x 81
+     - the stage's valid (the write data register keeps only the forwarding mux in its loop)
+     - 0.0006 to 0.0016
+     - 1.059
+   * - ``u_hist<d>.u_read0_gate``, ``u_read1_gate`` (8)
+     - read data registers, still fed straight from DOUT
+     - 8 x 32
+     - a read of that macro in the cycle before
+     - 0.072
+     - 0.93
+   * - ``u_hist<d>`` scan and clear (5 x 4)
+     - scan address stages, clear address
+     - 4 x 54
+     - the scan stage's valid; a running clear
+     - 0.0245 to 0.1426
+     - 0.561
+   * - ``u_slow`` (13 gates)
+     - settings and their copies, write data, step count, jobs, tap data, read data
+     - 350
+     - a changed setting, ``slow_write_valid``, a step's arrival, a job start, a delivery, a fetch
+     - 0 to 0.374
+     - 1.036
+   * - ``u_readout``: issue, address, return
+     - scan addresses
+     - 31
+     - a readout start, an issue or a returned word
+     - 0.1426
+     - 0.086
+   * - ``u_link.u_sequence_gate``, ``u_count_gate``
+     - sequence state and word stage, record count
+     - 40
+     - a word sent; the last word of a record or pixel
+     - 0.0039 to 0.0143
+     - 0.140
+
+Expected saving of the flops at the top: about 8.8 mW, of which 0.93 mW is counted only because synthesis no longer merges each bank's read data register with its collar's. The counters that change without a command (dwell and live times, drop counters) are gated with their full enable, and their 0.93 mW is left out of the budget.
+
+These stay on the free clock: synchronizers and reset synchronizers, the crossing FIFOs' pointers, the readout FIFO's pointers (their enable would pass through the pointer compare and arbitration), the ``bist_start`` edge detector, the BIST result pins and ``STATUS`` bits, the controller's state, the self-clearing ``RESET`` bits, the registers at the partitions' ports, the link's output registers and divided clock, the low bytes of the counters, the ADC capture registers at the pads and ``slow_a``/``slow_b`` rise and flat (their enable would need a 17-bit range check), and single valid and state flops.
+
+Power budget
+^^^^^^^^^^^^
+
+Release 1.1 draws 82.2 mW on the workload (sign-off power, typical corner). Its power table (``make power-table``, ``runs/power_release_1_1.rst``) splits it as below. The SRAMs and pads keep their power in release 2.0, since the accesses and pin activity are unchanged, so the partitions must come to 7.5 mW each and the top's own logic to at most 20.1 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.1 (mW)
+     - Release 2.0 budget (mW)
+   * - four partitions
+     - 37.41
+     - 30.0
+   * - ten SRAMs
+     - 7.28
+     - 7.28
+   * - pads
+     - 8.59
+     - 8.59
+   * - top clock network
+     - 12.80
+     - 20.1 for the three together
+   * - top flops and latches
+     - 14.85
+     -
+   * - top combinational logic
+     - 1.32
+     -
+   * - chip
+     - 82.24
+     - 66.0
+
+Two things bring the top's own logic under its budget. The tree builder took sg13g2_buf_8 for every buffer at the top and sg13g2_buf_16 in the partition. With sg13g2_buf_2 at the leaf clusters and buf_4 above, the partition on release 1.1's RTL signed off at 6.46 mW against 9.35 (clock network 1.86 mW, was 4.69), and the top's clock at the tree stage estimated 8.9 mW against 11.9. The gates above then stop about 8.8 mW of flops at the top and 1.8 mW in each partition, and the leaf buffers behind them.
+
 RTL freeze
 ----------
 

@@ -8,7 +8,7 @@ The specification is in `doc/plan.rst` (processing, architecture, budgets and fl
 
 ## Release 2.0 (in progress)
 
-Release 2.0 is a full rebuild of revision 2's function from RTL with clock gating, aimed at 20% less power on the workload at both levels (chip at most 66.0 mW, partition at most 7.5 mW) with every other target unchanged (`doc/plan.rst`, Release 2.0). The tree now holds revision 2's sources: the patch of release 1.1 is folded into the RTL, the benches, the reference model and its cases, and the netlist benches, and `make signoff` builds and signs off this tree's design only. Release 2.0 is not signed off yet. Its open items stand in `tb/pending`.
+Release 2.0 is a full rebuild of revision 2's function from RTL with clock gating, aimed at 20% less power on the workload at both levels (chip at most 66.0 mW, partition at most 7.5 mW) with every other target unchanged (`doc/plan.rst`, sections Clock gates of the partition, Clock gates of the chip and Power budget). The tree now holds revision 2's sources: the patch of release 1.1 is folded into the RTL, the benches, the reference model and its cases, and the netlist benches, and `make signoff` builds and signs off this tree's design only. Release 2.0 is not signed off yet. Its open items stand in `tb/pending`.
 
 ## Releases 1.1 and 1.0
 
