@@ -2,7 +2,8 @@
 module bist_collar #(
   parameter int ADDR_WIDTH = 10,
   parameter int DATA_WIDTH = 32,
-  parameter int DEPTH      = 1024
+  parameter int DEPTH      = 1024,
+  parameter bit SHARED_READ_DATA = 1'b0   // sram_rdata is the parent's pin-edge read data register
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -102,14 +103,26 @@ module bist_collar #(
   logic [1:0]            expect_odd_q;
   logic [DATA_WIDTH-1:0] expected;
 
+  // A parent whose own read data register takes DOUT with no logic in front shares it, and
+  // keeps that register's clock running while bist_active or active_q is set.
+  if (SHARED_READ_DATA) begin : g_shared_data
+    assign rdata_q = sram_rdata;
+  end else begin : g_own_data
+    always_ff @(posedge collar_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rdata_q <= '0;
+      end else begin
+        rdata_q <= sram_rdata;
+      end
+    end
+  end
+
   always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
-      rdata_q       <= '0;
       check_q       <= '0;
       expect_even_q <= '0;
       expect_odd_q  <= '0;
     end else begin
-      rdata_q       <= sram_rdata;
       check_q       <= {check_q[0], compare_q};
       expect_even_q <= {expect_even_q[0], even_bit};
       expect_odd_q  <= {expect_odd_q[0], odd_bit};

@@ -391,10 +391,13 @@ module histogram_bank (
 
   // READ DATA REGISTERS
   // Both registers take DOUT with no logic in front. DOUT holds until the next read of its
-  // macro, so each register loads only in the cycle after a functional read of its macro.
+  // macro, so each register loads in the cycle after a functional read of its macro, and
+  // through a BIST run, when its collar compares it.
   logic [1:0]  read_done;
   logic        read0_clk;
   logic        read1_clk;
+  logic        bank0_bist_en;
+  logic        bank1_bist_en;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -404,14 +407,14 @@ module histogram_bank (
 
   clock_gate u_read0_gate (
     .clk         (clk),
-    .enable      (read_done[0]),
+    .enable      (read_done[0] | bist_active | bank0_bist_en),
     .test_enable (scan_enable),
     .gated_clk   (read0_clk)
   );
 
   clock_gate u_read1_gate (
     .clk         (clk),
-    .enable      (read_done[1]),
+    .enable      (read_done[1] | bist_active | bank1_bist_en),
     .test_enable (scan_enable),
     .gated_clk   (read1_clk)
   );
@@ -490,12 +493,10 @@ module histogram_bank (
   end
 
   // MACROS AND BIST COLLARS
-  logic        bank0_bist_en;
   logic        bank0_bist_enable;
   logic        bank0_bist_write;
   logic [9:0]  bank0_bist_addr;
   logic [31:0] bank0_bist_wdata;
-  logic        bank1_bist_en;
   logic        bank1_bist_enable;
   logic        bank1_bist_write;
   logic [9:0]  bank1_bist_addr;
@@ -532,7 +533,8 @@ module histogram_bank (
   bist_collar #(
     .ADDR_WIDTH (10),
     .DATA_WIDTH (32),
-    .DEPTH      (1024)
+    .DEPTH      (1024),
+    .SHARED_READ_DATA (1'b1)
   ) u_collar0 (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -550,14 +552,15 @@ module histogram_bank (
     .sram_bist_write  (bank0_bist_write),
     .sram_bist_addr   (bank0_bist_addr),
     .sram_bist_wdata  (bank0_bist_wdata),
-    .sram_rdata       (bank0_rdata),
+    .sram_rdata       (read_data0),
     .error            (bist_error[0])
   );
 
   bist_collar #(
     .ADDR_WIDTH (10),
     .DATA_WIDTH (32),
-    .DEPTH      (1024)
+    .DEPTH      (1024),
+    .SHARED_READ_DATA (1'b1)
   ) u_collar1 (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -575,7 +578,7 @@ module histogram_bank (
     .sram_bist_write  (bank1_bist_write),
     .sram_bist_addr   (bank1_bist_addr),
     .sram_bist_wdata  (bank1_bist_wdata),
-    .sram_rdata       (bank1_rdata),
+    .sram_rdata       (read_data1),
     .error            (bist_error[1])
   );
 

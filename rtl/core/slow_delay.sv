@@ -519,12 +519,14 @@ module slow_delay (
 
   // READ DATA
   // Registered straight from DOUT, because clock-to-DOUT takes most of the cycle. It loads
-  // only for a fetch that lands in the tap store in the next cycle.
+  // for a fetch that lands in the tap store in the next cycle, and through a BIST run, when
+  // the collar compares it.
   logic rdata_clk;
+  logic sram_bist_en;
 
   clock_gate u_rdata_gate (
     .clk         (clk),
-    .enable      (landing2.valid && !landing2.copy),
+    .enable      ((landing2.valid && !landing2.copy) || bist_active || sram_bist_en),
     .test_enable (scan_enable),
     .gated_clk   (rdata_clk)
   );
@@ -587,7 +589,6 @@ module slow_delay (
   end
 
   // DELAY SRAM AND COLLAR
-  logic        sram_bist_en;
   logic        sram_bist_enable;
   logic        sram_bist_write;
   logic [7:0]  sram_bist_addr;
@@ -610,7 +611,8 @@ module slow_delay (
   bist_collar #(
     .ADDR_WIDTH (8),
     .DATA_WIDTH (64),
-    .DEPTH      (256)
+    .DEPTH      (256),
+    .SHARED_READ_DATA (1'b1)
   ) u_collar (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -628,7 +630,7 @@ module slow_delay (
     .sram_bist_write  (sram_bist_write),
     .sram_bist_addr   (sram_bist_addr),
     .sram_bist_wdata  (sram_bist_wdata),
-    .sram_rdata       (mem_rdata),
+    .sram_rdata       (rdata_q),
     .error            (bist_error)
   );
 
