@@ -91,7 +91,7 @@ When ``acc(mc)`` of a pending candidate is computed, the peak register loads (pi
     e      = acc(mc) - (B >>> 6)
     energy = clamp(e >>> ENERGY_SHIFT, 0, 65535)
 
-The baseline used is the one before step ``mc``. The capture cycle follows the last sample of step ``mc`` by a fixed pipeline delay: ``event_valid`` leaves 18 cycles after ``sample_last`` at the partition's pins, and up to 3 cycles later when samples arrive in a burst. The event is dropped if ``dwell_dead`` is set in the capture cycle, and discarded if ``dwell_blank`` is set. A veto, pile-up window or restart that starts after the last sample of step ``mc`` cannot hold a candidate pending at its capture step, so only the dwell decides. Captures of steps written before an L or G change are dropped. Otherwise it leaves the partition one cycle later with its energy, rise time and the registered ``dwell_bank`` of the capture cycle.
+The baseline used is the one before step ``mc``. The capture cycle follows the last sample of step ``mc`` by a fixed pipeline delay: ``event_valid`` leaves 18 cycles after ``sample_last`` at the partition's pins, and up to 3 cycles later when samples arrive in a burst. The event is dropped if ``dwell_dead`` is set in the capture cycle, and discarded if ``dwell_blank`` is set. A veto, pile-up window or restart that starts after the last sample of step ``mc`` cannot hold a candidate pending at its capture step, so only the dwell decides. Captures of steps written before an L or G change are dropped. At the partition's pins this applies to every capture whose step has its tap 3 registered at the same clock edge as the new ``slow_rise`` or ``slow_flat`` value, or at a later edge. Otherwise it leaves the partition one cycle later with its energy, rise time and the registered ``dwell_bank`` of the capture cycle.
 
 Dead time
 ~~~~~~~~~

@@ -92,24 +92,30 @@ module dpp_channel_tb;
 
   // DELAY TAPS
   // Each decimation sum is kept, and taps 1 to 3 (L, L + G and 2L + G steps back) return on the
-  // fourth to sixth cycle after its write, as the top's scheduler does.
+  // fourth to sixth cycle after its write, as the top's scheduler does, for the L and G on the
+  // pins when the step is written.
   logic [15:0] written [MAX_WRITES];
   int          writes = 0;
+  longint      tap3_cycle [int];
 
   always @(posedge clk) begin
     if (rst_n && slow_write_valid) begin
       automatic int step = writes;
+      automatic int rise = slow_rise;
+      automatic int flat = slow_flat;
       written[step % MAX_WRITES] = slow_write_data;
       writes++;
       fork
         begin
           repeat (2) @(posedge clk);
           for (int index = 1; index <= 3; index++) begin
-            automatic int back = (index == 1) ? RISE : (index == 2) ? RISE + FLAT : 2 * RISE + FLAT;
+            automatic int back = (index == 1) ? rise : (index == 2) ? rise + flat : 2 * rise + flat;
             @(negedge clk);
             slow_tap_valid = 1;
             slow_tap_index = 2'(index);
             slow_tap_data  = (step >= back) ? written[(step - back) % MAX_WRITES] : 16'hdead;
+            if (index == 3)
+              tap3_cycle[step] = cycle;
           end
           @(negedge clk);
           slow_tap_valid = 0;
@@ -120,10 +126,13 @@ module dpp_channel_tb;
   end
 
   // DECIMATION SUMS
-  // Every group is four samples from the first sample after reset, so each write is known.
-  int group_sum = 0;
-  int group_count = 0;
-  int sums [$];
+  // Every group is four samples from the first sample after reset, so each write is known. The
+  // group in which a restart falls sums only the samples from the restart on.
+  int     group_sum = 0;
+  int     group_count = 0;
+  int     groups = 0;
+  int     sums [$];
+  longint restart_cycle = -1;
 
   always @(posedge clk) begin
     if (rst_n && slow_write_valid) begin
@@ -150,6 +159,10 @@ module dpp_channel_tb;
       @(negedge clk);
       sample_valid = 1;
       sample_data  = 14'(level);
+      if (restart_cycle >= 0 && cycle > restart_cycle) begin
+        group_sum = 0;
+        restart_cycle = -1;
+      end
       group_sum += level;
       group_count++;
       sample_last = (group_count == 4);
@@ -157,6 +170,7 @@ module dpp_channel_tb;
         sums.push_back(group_sum);
         group_sum = 0;
         group_count = 0;
+        groups++;
       end
       samples_sent++;
       @(negedge clk);
@@ -194,6 +208,7 @@ module dpp_channel_tb;
   // zero baseline, and the fast rise of K = 3 samples gives a rise time of 2.
   typedef struct {
     int amplitude;
+    int rise;                              // L at the capture
     bit expected;
     bit bank;
   } pulse_t;
@@ -227,7 +242,7 @@ module dpp_channel_tb;
           fail($sformatf("unexpected event, energy %0d", event_energy));
         end else begin
           automatic pulse_t pulse = pulses.pop_front();
-          automatic int energy = (4 * RISE * pulse.amplitude) >>> energy_shift;
+          automatic int energy = (4 * pulse.rise * pulse.amplitude) >>> energy_shift;
           if (event_energy != 16'(energy) || event_rise != 8'd2 || event_bank != pulse.bank)
             fail($sformatf("event energy %0d rise %0d bank %0d, expected %0d 2 %0d",
                            event_energy, event_rise, event_bank, energy, pulse.bank));
@@ -243,11 +258,51 @@ module dpp_channel_tb;
   end
 
   task automatic pulse(input int amplitude, input bit expected, input bit counted);
-    pulses.push_back('{amplitude: amplitude, expected: expected, bank: dwell_bank});
+    pulses.push_back('{amplitude: amplitude, rise: slow_rise, expected: expected, bank: dwell_bank});
     if (counted)
       triggers_expected++;
     level += amplitude;
     run_samples(100);
+  endtask
+
+  // SLOW SETTINGS CHANGE AROUND A CAPTURE
+  // A pulse starts on a group boundary, and L or G changes at the pins a given number of cycles
+  // after the last sample of the capture step. The capture is kept only if that step's tap 3
+  // was registered at an earlier edge than the new value. A change before that last sample
+  // restarts the channel first, so the candidate is lost.
+  int changes_kept = 0;
+  int changes_guarded = 0;
+
+  task automatic change_around_capture(input int amplitude, input int offset, input bit change_rise);
+    automatic int     boundary = groups;
+    automatic int     capture_step;
+    automatic longint target;
+
+    wait (groups != boundary);
+    if (dead)
+      fail("channel dead before a pulse of the settings sweep");
+    level += amplitude;
+    capture_step = groups + slow_rise + (slow_flat >> 1);
+    target = cycle + 2 + 2 * (4 * (capture_step - groups) + 3) + offset;
+    pulses.push_back('{amplitude: amplitude, rise: slow_rise, expected: 1, bank: dwell_bank});
+    triggers_expected++;
+
+    while (cycle < target)
+      @(negedge clk);
+    if (tap3_cycle.exists(capture_step) && tap3_cycle[capture_step] < cycle) begin
+      changes_kept++;
+    end else begin
+      pulses[pulses.size() - 1].expected = 0;
+      if (offset >= 0)
+        changes_guarded++;
+    end
+    if (change_rise)
+      slow_rise = (slow_rise == 8'd4) ? 8'd5 : 8'd4;
+    else
+      slow_flat = (slow_flat == 8'd2) ? 8'd3 : 8'd2;
+    restart_cycle = cycle;
+
+    run_samples(72);
   endtask
 
   // SEQUENCE
@@ -327,7 +382,7 @@ module dpp_channel_tb;
 
     // An event captured while dwell_dead is set is dropped, and one in blanked time discarded.
     level += 800;
-    pulses.push_back('{amplitude: 800, expected: 0, bank: dwell_bank});
+    pulses.push_back('{amplitude: 800, rise: slow_rise, expected: 0, bank: dwell_bank});
     triggers_expected++;
     run_samples(10);
     dwell_dead = 1;
@@ -336,7 +391,7 @@ module dpp_channel_tb;
     run_samples(30);
 
     level += 900;
-    pulses.push_back('{amplitude: 900, expected: 0, bank: dwell_bank});
+    pulses.push_back('{amplitude: 900, rise: slow_rise, expected: 0, bank: dwell_bank});
     triggers_expected++;
     run_samples(10);
     dwell_blank = 1;
@@ -355,10 +410,10 @@ module dpp_channel_tb;
 
     // Two triggers ten samples apart reject each other.
     level += 500;
-    pulses.push_back('{amplitude: 500, expected: 0, bank: dwell_bank});
+    pulses.push_back('{amplitude: 500, rise: slow_rise, expected: 0, bank: dwell_bank});
     run_samples(10);
     level += 500;
-    pulses.push_back('{amplitude: 500, expected: 0, bank: dwell_bank});
+    pulses.push_back('{amplitude: 500, rise: slow_rise, expected: 0, bank: dwell_bank});
     triggers_expected += 2;
     run_samples(150);
     pulse(2000, 1, 1);
@@ -373,7 +428,24 @@ module dpp_channel_tb;
     if (writes < 100)
       fail($sformatf("only %0d decimation sums written", writes));
 
+    // SLOW SETTINGS SWEEP
+    begin
+      automatic int events_before = events_seen;
+
+      for (int offset = -2; offset <= 16; offset++)
+        change_around_capture(400, offset, offset % 2 != 0);
+      run_samples(20);
+      if (events_seen - events_before != changes_kept)
+        fail($sformatf("%0d events in the settings sweep, expected %0d", events_seen - events_before, changes_kept));
+      if (changes_kept == 0 || changes_guarded == 0)
+        fail($sformatf("settings sweep kept %0d and dropped %0d completed captures, expected some of each",
+                       changes_kept, changes_guarded));
+      check_register(9, triggers_expected, "TRIGGERS after the settings sweep");
+      check_register(10, events_seen, "EVENTS after the settings sweep");
+    end
+
     $display("channel: %0d events, %0d triggers, %0d decimation sums", events_seen, triggers_expected, writes);
+    $display("settings sweep: %0d captures kept, %0d dropped after their last sample", changes_kept, changes_guarded);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
