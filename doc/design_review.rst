@@ -279,3 +279,69 @@ Sign-off's mutation check draws 30 mutants of the whole design and 20 of its con
      - ``sample_valid`` stuck at 1 as the load condition of ``group_total``
      - survives / survives
      - the partition's ``sample_last`` is never high without ``sample_valid``, since both come from one register pair at the top, so the two load conditions agree in every cycle
+
+Release 2.0 gates registers at both levels, which changes the draw, so its mutant numbers are not those of the table above. The partition also has a testbench of its own (``tests/channel/dpp_channel_tb.sv``), which drives the partition's ports directly and checks every output in every cycle. Sign-off counts it as an extra bench of the partition, but not at a release.
+
+We ran ``signoff run signoff/dpp_channel.toml --only lock,design,bench,coverage,mutants -j 3`` on commit ac3835d, and the same configuration without the extra bench with ``--only mutants``, which gives the figure that binds at a release. The chip's figures come from its run of the same checks on commit 727db4f.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Benches
+     - All mutants
+     - Control mutants
+   * - partition
+     - chip bench and partition bench
+     - 27 of 30 (90%)
+     - 19 of 20 (95%)
+   * - partition
+     - chip bench alone, as at a release
+     - 25 of 30 (83.3%, bar 85%)
+     - 17 of 20 (85%, bar 70%)
+   * - chip
+     - chip bench
+     - 28 of 30
+     - 18 of 20
+
+With the chip bench alone the partition's mutation check fails. Partition mutants 15 (the clock of ``u_peak.u_peak_gate`` inverted), 19 and 99 (``rst_n`` stuck at 1 in the enables of the ``TRIGGERS`` and ``PILEUP`` gates, which then stay shut in reset) and 90 are caught only by the partition bench. The partition bench caught the first three in runs that start from all-ones or random register values, and the fourth needs a change of L or G timed against the samples, which the chip bench does not make.
+
+The table lists release 2.0's survivors of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Level, mutant
+     - Change
+     - Test, or why it survives
+   * - chip 6
+     - ``u_hist2.u_collar1.active_q`` never reset
+     - The collar's gate is open while ``rst_n`` is low, so the register takes ``bist_active`` at the first clock edge of a reset, and the controller holds ``bist_active`` at 0 in reset. Only a reset that holds no core clock edge would leave an old value, and ``rst_n`` stays low for at least 200 ns with ``core_clk`` running (Cortez-DPP interface, section Resets).
+   * - chip 19
+     - bit 0 of the command FIFO's synchronized read pointer stuck at 0
+     - as chip 19 of release 1.0 above, because the FIFO and the read side's pop are unchanged since then
+   * - chip 27
+     - ``~test_mode`` stuck at 1 in the reset request of ``u_reset.g_read_sync[0]``
+     - as chip 27 of release 1.0 above, because ``reset_control`` is unchanged since then
+   * - chip 93
+     - ``u_channel1.u_fast.valid3`` never reset
+     - as partition 109 below
+   * - chip 103
+     - ``rst_n`` stuck at 0 in the ``!rst_n`` term of the enable of ``u_channel2.u_regs.u_pileups_gate``, which holds the gate open
+     - ``pileups`` then loads in every cycle, but it adds ``pileup_q``, which is 0 in every cycle in which the functional enable is low, so the counter holds its value. Only the gate's power changes.
+   * - partition 3
+     - ``span`` never reset
+     - The settings gate is open while ``rst_n`` is low, so ``span`` loads 2L + G from the copies of L and G, which reset holds at 16 and 8, and it holds 40 from the first clock edge of a reset on. Only a reset that holds no clock edge, with ``slow_rise`` and ``slow_flat`` changing to 16 and 8 in it, leaves an old value that no later change replaces. Sign-off's proof, in which ``rst_n`` may change in any cycle, reports a difference after 8 cycles.
+   * - partition 9
+     - ``u_fast.rise_count`` never reset
+     - ``control_valid`` is low during a reset, so the register keeps its old value. The first control sample after every reset carries the restart token, because ``restart_pending`` resets to 1, and the token replaces the count by 0 before it is used or stored, so the old value reaches no pin. The mutant is equivalent in function, and sign-off's proof ended undecided after 8 cycles.
+   * - partition 14
+     - ``scan_enable`` stuck at 0 at the test enable of ``u_slow.u_acc_gate``
+     - The fault shows only while ``scan_enable`` is high, and the partition's ``[[inserted]]`` table holds ``scan_enable`` at 0 for the RTL, because in the netlist it shifts the scan chains. Sign-off sets such a mutant aside ("one that shows only when a clock gate's test pin rises"), but it left this one a survivor. ``mutants.csv`` gives no reason, and the set-aside analysis (``mutants/proofs/spread14.log``) reports its miter output asserted in frame 0. With ``scan_enable`` at 0 the mutated pin equals the original in every cycle, so the analysis does not appear to hold that input. In the netlist a fault of this kind keeps the accumulator's flops from shifting, which is what the partition's scan shift simulation (``make sim-scan-channel``) checks.
+   * - partition 90
+     - ``guard`` of the slow shaper never set
+     - Caught by the partition bench. It changes L or G at 19 offsets, from 2 cycles before to 16 cycles after the last sample of a capture step, and checks each capture against the plan's rule for the pins (Cortez-DPP plan, section Peak capture and events). The mutant sends 11 captures that must be dropped in every run. The chip bench cannot time such a change against the samples, so the mutant survives at a release.
+   * - partition 109
+     - ``u_fast.valid3`` never reset
+     - ``valid3`` copies ``valid2`` at every clock edge, and reset holds ``valid2`` at 0, so ``valid3`` is 0 from the first edge of a reset, and every register after it is reset as well. Only a reset that holds no clock edge can leave it at 1, which the interface excludes (section Resets). Sign-off's proof, in which ``rst_n`` may change in any cycle, reports a difference after 6 cycles.
