@@ -48,7 +48,8 @@
       "+test=bist",
       "+test=strobes",
       "+test=veto",
-      "+test=pairs"
+      "+test=pairs",
+      "+test=registers +verilator+rand+reset+2 +verilator+seed+3"
     ],
     "seconds": 13
   },
