@@ -6,8 +6,8 @@ module bist_collar #(
   parameter bit SHARED_READ_DATA = 1'b0   // sram_rdata is the parent's pin-edge read data register
 ) (
   input  logic                  clk,
+  input  logic                  collar_clk,       // gated clock, open only around a BIST run
   input  logic                  rst_n,
-  input  logic                  scan_enable,      // test enable of the clock gate
   input  logic                  bist_active,
   input  logic                  bist_enable,
   input  logic                  bist_write,
@@ -37,20 +37,6 @@ module bist_collar #(
   logic                  in_range;
 
   assign in_range = ({1'b0, bist_addr} < 11'(DEPTH));
-
-  // COLLAR CLOCK
-  // The broadcast changes only while bist_active is set, apart from the clear pulse ahead
-  // of it, and the compare pipeline empties before active_q falls. Outside that window the
-  // registers here would only reload their own values, or read data that nothing compares,
-  // so the collar's clock is stopped there.
-  logic collar_clk;
-
-  clock_gate u_collar_gate (
-    .clk         (clk),
-    .enable      (bist_active | active_q | bist_clear | clear_q | ~rst_n),
-    .test_enable (scan_enable),
-    .gated_clk   (collar_clk)
-  );
 
   always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin

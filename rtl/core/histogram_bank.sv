@@ -530,6 +530,29 @@ module histogram_bank (
     .bist_wdata  (bank1_bist_wdata)
   );
 
+  // COLLAR CLOCK
+  // The collars' registers change only while bist_active or bist_clear is set and in the
+  // cycle after, when their copies fall. Outside that window they would only reload their own
+  // values, or read data that nothing compares, so their clock is stopped there. One gate serves
+  // both collars, so that synthesis keeps a single copy of their equal broadcast registers.
+  logic collar_window;
+  logic collar_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      collar_window <= 1'b0;
+    end else begin
+      collar_window <= bist_active | bist_clear;
+    end
+  end
+
+  clock_gate u_collar_gate (
+    .clk         (clk),
+    .enable      (bist_active | bist_clear | collar_window | ~rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (collar_clk)
+  );
+
   bist_collar #(
     .ADDR_WIDTH (10),
     .DATA_WIDTH (32),
@@ -537,8 +560,8 @@ module histogram_bank (
     .SHARED_READ_DATA (1'b1)
   ) u_collar0 (
     .clk              (clk),
+    .collar_clk       (collar_clk),
     .rst_n            (rst_n),
-    .scan_enable      (scan_enable),
     .bist_active      (bist_active),
     .bist_enable      (bist_enable),
     .bist_write       (bist_write),
@@ -563,8 +586,8 @@ module histogram_bank (
     .SHARED_READ_DATA (1'b1)
   ) u_collar1 (
     .clk              (clk),
+    .collar_clk       (collar_clk),
     .rst_n            (rst_n),
-    .scan_enable      (scan_enable),
     .bist_active      (bist_active),
     .bist_enable      (bist_enable),
     .bist_write       (bist_write),

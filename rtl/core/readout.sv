@@ -292,14 +292,36 @@ module readout (
     .bist_wdata  (collar_wdata)
   );
 
+  // COLLAR CLOCK
+  // The collars' registers change only while bist_active or bist_clear is set and in the
+  // cycle after, when their copies fall. Outside that window they would only reload their own
+  // values, or read data that nothing compares, so their clock is stopped there.
+  logic collar_window;
+  logic collar_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      collar_window <= 1'b0;
+    end else begin
+      collar_window <= bist_active | bist_clear;
+    end
+  end
+
+  clock_gate u_collar_gate (
+    .clk         (clk),
+    .enable      (bist_active | bist_clear | collar_window | ~rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (collar_clk)
+  );
+
   bist_collar #(
     .ADDR_WIDTH (8),
     .DATA_WIDTH (48),
     .DEPTH      (256)
   ) u_fifo_collar (
     .clk              (clk),
+    .collar_clk       (collar_clk),
     .rst_n            (rst_n),
-    .scan_enable      (scan_enable),
     .bist_active      (bist_active),
     .bist_enable      (bist_enable),
     .bist_write       (bist_write),
