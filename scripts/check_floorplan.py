@@ -41,7 +41,7 @@ SUPPLY_LAYERS = {"Metal1", "Metal5", "TopMetal1", "TopMetal2"}
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SCAN_DATA = {"SCD"}                # scan data pin of the kit's scan flops
 MOUTH = 20.0                       # rows cut at each end of a pair channel
-FENCE_FILL = 0.80                  # most cell area over fence area (the spectra channels hold 77%)
+FENCE_FILL = 0.75                  # most cell area over fence area
 # Placement fences and the top-level instances whose cells each one holds. The link's output
 # registers and test muxes have their own fence, found from the east output pads.
 FENCES = {"u_hist0": ["u_hist0"], "u_hist1": ["u_hist1"], "u_hist2": ["u_hist2"], "u_hist3": ["u_hist3"],

@@ -92,9 +92,7 @@ proc make_fence {name cells box} {
   set area [expr {($x2 - $x1) * ($y2 - $y1)}]
   set used [expr {[cell_area $cells] / $area}]
   utl::info FLW 123 "Fence $name: [llength $cells] cells, [format %.0f $area] um2, [format %.0f [expr {100 * $used}]]% filled."
-  # The spectra banks' channel is fixed by the macro places, and their gated logic of release 2.0
-  # fills 77% of it at synthesis, against 74% in release 1.1.
-  if {$used > 0.80} {
+  if {$used > 0.75} {
     utl::error FLW 124 "Fence $name is [format %.0f [expr {100 * $used}]]% filled."
   }
 }
