@@ -524,10 +524,12 @@ global_connect
 # limit of 8 binds the tree too. Left to choose, the tree builder takes sg13g2_buf_16 throughout,
 # which overfills the bank channels. Given buf_4 and buf_8 alone it took buf_8 for all 755 of its
 # buffers in release 1.1, 9.8 mW of the clock network's 12.8 mW at the typical corner, so leaf
-# clusters now get sg13g2_buf_2 and the levels above buf_4. The net list is split at spaces, so
-# names with brackets go unquoted.
+# clusters now get sg13g2_buf_2. The levels above keep buf_8: with buf_4 there the trees of the
+# large dwell gates (240 and 288 registers) came out 0.45 ns later than with buf_8, and every
+# other tree was padded to them. The net list is split at spaces, so names with brackets go
+# unquoted.
 set ::env(CTS_ARGS) [list -clk_nets [join [concat $tap_nets $falling_nets $behind_gates]] \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
-  -tree_buf sg13g2_buf_4 -sink_clustering_buffer sg13g2_buf_2 \
+  -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_2 \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets]
