@@ -271,6 +271,9 @@ Sign-off's mutation check draws 30 mutants of the whole design and 20 of its con
      - ``control_valid && control_last`` stuck at 1 in ``update_now`` of the baseline
      - survives / survives
      - the flag is stored only on a push, which already needs both terms, and the entry's clock gate opens otherwise only while ``scan_enable`` is high, when the chain replaces the data. The mutant is equivalent in function.
+   * - partition 15
+     - the clock of ``u_peak.u_peak_gate`` inverted
+     - Caught by the partition bench, which starts from zeros, ones and random register values and checks every output in every cycle. The inverted clock loads the peak registers half a cycle late, from data that is stable around a capture, so the chip bench sees no difference. It survives at a release.
    * - partition 90
      - ``guard`` of the slow shaper never set
      - survives / survives
@@ -299,12 +302,18 @@ We ran ``signoff run signoff/dpp_channel.toml --only lock,design,bench,coverage,
      - chip bench alone, as at a release
      - 25 of 30 (83.3%, bar 85%)
      - 17 of 20 (85%, bar 70%)
+   * - partition
+     - chip bench alone, with the ``registers`` run from random register values (commit 7626681)
+     - 26 of 30 (86.7%)
+     - 18 of 20 (90%)
    * - chip
      - chip bench
      - 28 of 30
      - 18 of 20
 
-With the chip bench alone the partition's mutation check fails. Partition mutants 15 (the clock of ``u_peak.u_peak_gate`` inverted), 19 and 99 (``rst_n`` stuck at 1 in the enables of the ``TRIGGERS`` and ``PILEUP`` gates, which then stay shut in reset) and 90 are caught only by the partition bench. The partition bench caught the first three in runs that start from all-ones or random register values, and the fourth needs a change of L or G timed against the samples, which the chip bench does not make.
+With the chip bench alone the partition's mutation check failed. Partition mutants 15 (the clock of ``u_peak.u_peak_gate`` inverted), 19 and 99 (``rst_n`` stuck at 1 in the enables of the ``TRIGGERS`` and ``PILEUP`` gates, which then stay shut in reset) and 90 were caught only by the partition bench. The partition bench caught the first three in runs that start from all-ones or random register values, and the fourth needs a change of L or G timed against the samples, which the chip bench does not make.
+
+The partition's own bench list (``designs/dpp_channel.json``) therefore also runs the locked chip bench's ``registers`` case from random register values (``+verilator+rand+reset+2 +verilator+seed+3``), as a chip does at power-up. It catches 19 and 99, whose ``TRIGGERS`` and ``PILEUP`` counters then start from a random value that the case reads. Sign-off's mutation check of the partition without the extra bench, on commit 7626681, then caught 26 of 30 (86.7%) and 18 of 20 (90%), which passes the bars of a release. Its survivors are 3, 9, 14, 15, 90 and 109.
 
 The table lists release 2.0's survivors of both levels.
 
@@ -339,6 +348,9 @@ The table lists release 2.0's survivors of both levels.
    * - partition 14
      - ``scan_enable`` stuck at 0 at the test enable of ``u_slow.u_acc_gate``
      - The fault shows only while ``scan_enable`` is high, and the partition's ``[[inserted]]`` table holds ``scan_enable`` at 0 for the RTL, because in the netlist it shifts the scan chains. Sign-off sets such a mutant aside ("one that shows only when a clock gate's test pin rises"), but it left this one a survivor. ``mutants.csv`` gives no reason, and the set-aside analysis (``mutants/proofs/spread14.log``) reports its miter output asserted in frame 0. With ``scan_enable`` at 0 the mutated pin equals the original in every cycle, so the analysis does not appear to hold that input. In the netlist a fault of this kind keeps the accumulator's flops from shifting, which is what the partition's scan shift simulation (``make sim-scan-channel``) checks.
+   * - partition 15
+     - the clock of ``u_peak.u_peak_gate`` inverted
+     - Caught by the partition bench, which starts from zeros, ones and random register values and checks every output in every cycle. The inverted clock loads the peak registers half a cycle late, from data that is stable around a capture, so the chip bench sees no difference. It survives at a release.
    * - partition 90
      - ``guard`` of the slow shaper never set
      - Caught by the partition bench. It changes L or G at 19 offsets, from 2 cycles before to 16 cycles after the last sample of a capture step, and checks each capture against the plan's rule for the pins (Cortez-DPP plan, section Peak capture and events). The mutant sends 11 captures that must be dropped in every run. The chip bench cannot time such a change against the samples, so the mutant survives at a release.

@@ -627,7 +627,7 @@ These registers stay on the free clock:
 Clock gates of the chip
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-Release 2.0 adds 106 gates at the top to the 65 of release 1.1, under the same rules as the partition's. A gate serves the registers of one module instance, so a group spread over the die (the ten BIST collars, the four banks) has one gate at each instance. Gates of registers whose reset value is read, or that start a run from reset (the slow-delay step, job and setting copies, the link sequencer, the counters and the collars), are also open while ``rst_n`` is low, for the reason given above. ``histogram_bank`` gains a ``scan_enable`` port for its gates.
+Release 2.0 adds 102 gates at the top to the 65 of release 1.1, under the same rules as the partition's. A gate serves the registers of one module instance, so a group spread over the die (the BIST collars, the four banks) has one gate at each instance. The two collars of a spectra bank share their bank's collar gate, so that synthesis keeps one copy of their equal broadcast registers, as it did in release 1.1. With a gate in each collar it kept 21 more flops per bank, which filled the bank's pair channel at 77% and overflowed it once scan replacement and the tree had added their cells. Gates of registers whose reset value is read, or that start a run from reset (the slow-delay step, job and setting copies, the link sequencer, the counters and the collars), are also open while ``rst_n`` is low, for the reason given above. ``histogram_bank`` gains a ``scan_enable`` port for its gates.
 
 The duty is the share of core cycles in which the gate is open on the ``workload`` run (``make gate-duty``). The saving is estimated from the chip's per-instance power table of release 1.1 in the same way as for the partition. Gates repeated per bank, channel or port are one row, with the saving of all of them.
 
@@ -682,12 +682,12 @@ The duty is the share of core cycles in which the gate is open on the ``workload
      - end of ARM, or state MARCH
      - 0.0007
      - 0.071
-   * - ``u_collar_gate`` in each of the ten collars
-     - broadcast, compare pipeline, read data
-     - 53 to 85
-     - ``bist_active``, its copy, ``bist_clear`` or its copy
+   * - ``u_collar_gate`` in each spectra bank, ``u_slow`` and ``u_readout`` (6)
+     - collar broadcast and compare pipeline, and the readout FIFO collar's read data
+     - 21 to 69
+     - ``bist_active`` or ``bist_clear``, or either in the cycle before
      - 0.0007
-     - 1.3
+     - 1.0
    * - ``u_arbiter.g_held[0:3]``, ``u_grant_gate``
      - held events, grant
      - 167
@@ -707,9 +707,9 @@ The duty is the share of core cycles in which the gate is open on the ``workload
      - 0.0006 to 0.0016
      - 1.059
    * - ``u_hist<d>.u_read0_gate``, ``u_read1_gate`` (8)
-     - read data registers, still fed straight from DOUT
+     - read data registers, still fed straight from DOUT, which the bank's collars also compare
      - 8 x 32
-     - a read of that macro in the cycle before
+     - a read of that macro in the cycle before, or a BIST run
      - 0.072
      - 0.93
    * - ``u_hist<d>`` scan and clear (5 x 4)
@@ -737,7 +737,7 @@ The duty is the share of core cycles in which the gate is open on the ``workload
      - 0.0039 to 0.0143
      - 0.140
 
-Expected saving of the flops at the top: about 8.8 mW, of which 0.93 mW is counted only because synthesis no longer merges each bank's read data register with its collar's. The counters that change without a command (dwell and live times, drop counters) are gated with their full enable, and their 0.93 mW is left out of the budget.
+Expected saving of the flops at the top: about 8.5 mW. The slow-delay scheduler's read data register, like the banks', is shared with its collar and opens for a BIST run too. The counters that change without a command (dwell and live times, drop counters) are gated with their full enable, and their 0.93 mW is left out of the budget.
 
 These stay on the free clock: synchronizers and reset synchronizers, the crossing FIFOs' pointers, the readout FIFO's pointers (their enable would pass through the pointer compare and arbitration), the ``bist_start`` edge detector, the BIST result pins and ``STATUS`` bits, the controller's state, the self-clearing ``RESET`` bits, the registers at the partitions' ports, the link's output registers and divided clock, the low bytes of the counters, the ADC capture registers at the pads and ``slow_a``/``slow_b`` rise and flat (their enable would need a 17-bit range check), and single valid and state flops.
 
@@ -774,7 +774,7 @@ Release 1.1 draws 82.2 mW on the workload (sign-off power, typical corner). Its 
      - 82.24
      - 66.0
 
-Two things bring the top's own logic under its budget. The tree builder took sg13g2_buf_8 for every buffer at the top and sg13g2_buf_16 in the partition. With sg13g2_buf_2 at the leaf clusters and buf_4 above, the partition on release 1.1's RTL signed off at 6.46 mW against 9.35 (clock network 1.86 mW, was 4.69), and the top's clock at the tree stage estimated 8.9 mW against 11.9. The gates above then stop about 8.8 mW of flops at the top and 1.8 mW in each partition, and the leaf buffers behind them.
+Two things bring the top's own logic under its budget. The tree builder took sg13g2_buf_8 for every buffer at the top and sg13g2_buf_16 in the partition. With sg13g2_buf_2 at the leaf clusters and buf_4 above, the partition on release 1.1's RTL signed off at 6.46 mW against 9.35 (clock network 1.86 mW, was 4.69), and the top's clock at the tree stage estimated 8.9 mW against 11.9. At the top the levels above the leaves keep buf_8, since the trees of the large dwell gates (240 and 288 registers) set the insertion delay that every other tree is padded to, and with buf_4 they came out 0.45 ns later. The gates above then stop about 8.5 mW of flops at the top and 1.8 mW in each partition, and the leaf buffers behind them.
 
 RTL freeze
 ----------
