@@ -297,6 +297,11 @@ Revision 2 is a functional ECO on release 1.0 with the same pins, pads, outline,
 
 Releases 1.0 and 1.1 are built from commit 9ed809b, whose ``make signoff`` builds both (3 h 01 min on 15 cores). There, revision 2's sources are release 1.0's with the patch of that commit applied to a copy of the tree. Release 2.0 rebuilds revision 2's function from its own sources, which hold the patch, with the same pins, registers and ``ID``.
 
+Release 2.0
+-----------
+
+Release 2.0 rebuilds revision 2's function with clock gating for less power, with the same pins, registers, ``ID``, outline, pads and macro places. Its partition is built and meets every sign-off check but the record, at 3.579 mW on the workload. Its chip is not routed yet (``runs/release_2_0.rst``), so every view and figure in these notes is still release 1.1's. In scan shift every clock gate is held open by ``scan_enable``, so the chains and the test procedures do not change.
+
 Known limitations
 -----------------
 

@@ -166,3 +166,43 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      - 0
      - 57.2% (1.0), 57.3% (1.1) chip utilization; 615 cells added, 317 removed, none moved
      - ``top_signoff.rst``, ``rev2_eco.rst``
+   * - release 2.0: partition on release 1.1's RTL with small clock buffers
+     - ``dpp_channel``
+     - routed GDS, whole sign-off, all checks but the record pass
+     - +1.012
+     - 0
+     - +0.046
+     - none
+     - 0
+     - 121,050 cells; 6.458 mW
+     - ``release_2_0.rst``
+   * - release 2.0: gated partition (727db4f)
+     - ``dpp_channel``
+     - routed GDS, whole sign-off, all checks but the record pass
+     - +0.381
+     - 0
+     - +0.048
+     - none
+     - 0
+     - 117,980 cells; 3.579 mW
+     - ``release_2_0.rst``
+   * - release 2.0: gated chip, collars each on their own gate
+     - ``cortez_dpp``
+     - global route, stopped
+     - -0.663 (tree stage)
+     - not kept
+     - not kept
+     - 38,494 after ten extra iterations
+     - not run
+     - pair channels 77% filled at synthesis
+     - ``release_2_0.rst``
+   * - release 2.0: gated chip, one collar gate per bank, buf_8 tree levels (acccd30)
+     - ``cortez_dpp``
+     - global route converged, reroute after timing repair stalled and stopped
+     - +0.065 (tree stage)
+     - 0 (tree stage)
+     - +0.001 (tree stage)
+     - none before repair
+     - not run
+     - pair channels 72 to 73% filled; 410 clock delay cells
+     - ``release_2_0.rst``

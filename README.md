@@ -8,7 +8,36 @@ The specification is in `doc/plan.rst` (processing, architecture, budgets and fl
 
 ## Release 2.0 (in progress)
 
-Release 2.0 is a full rebuild of revision 2's function from RTL with clock gating, aimed at 20% less power on the workload at both levels (chip at most 66.0 mW, partition at most 7.5 mW) with every other target unchanged (`doc/plan.rst`, sections Clock gates of the partition, Clock gates of the chip and Power budget). The tree now holds revision 2's sources: the patch of release 1.1 is folded into the RTL, the benches, the reference model and its cases, and the netlist benches, and `make signoff` builds and signs off this tree's design only. Release 2.0 is not signed off yet. Its open items stand in `tb/pending`.
+Release 2.0 rebuilds revision 2's function from RTL with clock gating, for 20% less power on the workload at both levels (chip at most 66.0 mW, partition at most 7.5 mW) with every other target unchanged. The plan's sections Clock gates of the partition, Clock gates of the chip and Power budget give the gates, their enables and the budget, which comes from release 1.1's power table (`make power-table`, `runs/power_release_1_1.rst`). The tree holds revision 2's sources, so `make signoff` builds and signs off this design only. Release 2.0 is not signed off: the partition passes every check of sign-off but the record of its new figures, and the chip has no routed database yet (`runs/release_2_0.rst`).
+
+| Target | Limit | Release 2.0 so far | Release 1.1 | Check |
+|---|---|---|---|---|
+| Partition power on the workload | 7.5 mW | 3.579 mW | 9.352 mW | sign-off power, development run of the partition |
+| Partition setup / hold slack | at least 0 | +0.381 ns / +0.048 ns | +1.028 ns / +0.055 ns | sign-off slack, same run |
+| Partition clock latency / skew / slew | | 1.242 ns / 0.290 ns / 94.7 ps | 1.028 ns / 0.174 ns / 42.8 ps | sign-off clocks, same run |
+| Chip power on the workload | 66.0 mW | not measured | 82.2 mW | sign-off power |
+| Chip timing, layout, own checks, netlist simulations | as release 1.1 | not run | passed | `make signoff` |
+| Gates | | 28 in the partition, 167 at the top | 4 and 65 | `make gate-duty` |
+| Coverage at the top, lines / branches | 90% | 98.6% / 97.1% | 98.7% / 96.9% | sign-off coverage |
+| Mutants caught, chip all / control | 85% / 70% | 27 of 30 / 18 of 20 | 28 of 30 / 18 of 20 | sign-off mutants |
+| Mutants caught, partition, without its extra bench (as at a release) | 85% / 70% | 26 of 30 / 18 of 20 | 28 of 30 / 18 of 20 | sign-off mutants |
+
+The partition run's figures come from `signoff run signoff/dpp_channel.toml` on the partition built by `make channel-abstract` at commit 727db4f. Later commits keep its RTL and flow, and add one run to its bench list and an L and G sweep to its own bench. The chip's function figures come from `signoff run --only lock,design,bench,coverage,mutants` at commit c893f8c, and the release-style partition figure from the same checks without the partition's extra bench at commit 7626681.
+
+### What changed from release 1.1
+
+- Both trees are built from small buffers. The tree builder had taken sg13g2_buf_16 for all of the partition's 266 clock cells and sg13g2_buf_8 for all of the chip's, which drew 4.5 of the partition's 9.35 mW. On release 1.1's RTL with sg13g2_buf_2 leaf clusters the partition signed off at 6.458 mW.
+- 791 of the partition's 1,013 register bits and most of the top's registers run on clock gates through the `clock_gate` wrapper, 28 in the partition and 167 at the top. A gated register has no load enable of its own, every gate's test enable is `scan_enable`, and the collars and macro interface registers open for BIST. Synchronizers, FIFO pointers, the partitions' port registers, the link's output registers, the BIST result pins and `STATUS`, the self-clearing reset bits and the low bytes of the counters stay on the free clock.
+- The BIST collars of the spectra banks and the delay SRAM compare their parent's read data register, and the collars of one parent share one gate, so synthesis keeps one copy of their equal registers as in release 1.1.
+- The partition's bench list adds the chip bench's `registers` run from random register values, and the partition has a bench of its own (`tests/channel/dpp_channel_tb.sv`, an extra bench of its sign-off), which catches the slow shaper's guard mutant that had no test in release 1.1.
+- `make gate-duty` measures each gate's duty on the workload, and `make power-table` splits a sign-off run's power by kind, hierarchy and register group.
+
+### Open
+
+- The chip's layout: global routing converges, but the reroute after its timing repair stalled with many hold misses between the spectra banks' small gated trees and at the readout FIFO's data pins (`runs/release_2_0.rst`). Chip power, timing, IR drop, DRC, LVS, the own checks, the netlist simulations, the views and the pin list of release 2.0 have not run, and `tb/pending` lists the chip's sign-off with that reason.
+- The partition's record in `runs/signoff.csv` is release 1.1's until a release run records release 2.0.
+- Partition mutant 14 (a gate's test enable stuck at 0, with `scan_enable` held at 0) is left a survivor by sign-off, which its rules set aside (Design review, section Surviving mutants).
+- No RTL freeze of release 2.0 is declared yet, since the first full pass of the chip has not ended.
 
 ## Releases 1.1 and 1.0
 
