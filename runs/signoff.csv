@@ -30,15 +30,15 @@ cortez_dpp-rev2,synth_cells,27019
 cortez_dpp-rev2,timed_endpoints,83630
 cortez_dpp-rev2,wire_length_um,3.05838e+06
 dpp_channel,bench_cycles_per_sample,2
-dpp_channel,cell_area_um2,129115
+dpp_channel,cell_area_um2,117981
 dpp_channel,core_area_um2,181859
 dpp_channel,die_area_um2,189251
 dpp_channel,excepted_endpoints,0
 dpp_channel,exceptions,4
-dpp_channel,hold_slack_ns,0.054883
+dpp_channel,hold_slack_ns,0.048362
 dpp_channel,period_ns,10
-dpp_channel,power_mw,9.35163
-dpp_channel,setup_slack_ns,1.02777
-dpp_channel,synth_cells,6676
-dpp_channel,timed_endpoints,6196
-dpp_channel,wire_length_um,278930
+dpp_channel,power_mw,3.57879
+dpp_channel,setup_slack_ns,0.381033
+dpp_channel,synth_cells,5921
+dpp_channel,timed_endpoints,6166
+dpp_channel,wire_length_um,257433

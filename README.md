@@ -8,11 +8,12 @@ The specification is in `doc/plan.rst` (processing, architecture, budgets and fl
 
 ## Release 2.0 (in progress)
 
-Release 2.0 rebuilds revision 2's function from RTL with clock gating, for 20% less power on the workload at both levels (chip at most 66.0 mW, partition at most 7.5 mW) with every other target unchanged. The plan's sections Clock gates of the partition, Clock gates of the chip and Power budget give the gates, their enables and the budget, which comes from release 1.1's power table (`make power-table`, `runs/power_release_1_1.rst`). The tree holds revision 2's sources, so `make signoff` builds and signs off this design only. Release 2.0 is not signed off: the partition passes every check of sign-off but the record of its new figures, and the chip has no routed database yet (`runs/release_2_0.rst`).
+Release 2.0 rebuilds revision 2's function from RTL with clock gating, for 20% less power on the workload at both levels (chip at most 66.0 mW, partition at most 7.5 mW) with every other target unchanged. The plan's sections Clock gates of the partition, Clock gates of the chip and Power budget give the gates, their enables and the budget, which comes from release 1.1's power table (`make power-table`, `runs/power_release_1_1.rst`). The tree holds revision 2's sources, so `make signoff` builds and signs off this design only. Release 2.0 is not signed off. The partition is: `signoff run signoff/dpp_channel.toml` on its development build gave SIGNOFF PASS with 29 checks at 3.579 mW, and recorded its row of `runs/signoff.csv`. The chip has no signed-off database yet (`runs/release_2_0.rst`).
 
 | Target | Limit | Release 2.0 so far | Release 1.1 | Check |
 |---|---|---|---|---|
-| Partition power on the workload | 7.5 mW | 3.579 mW | 9.352 mW | sign-off power, development run of the partition |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS | whole sign-off, development build of the partition |
+| Partition power on the workload | 7.5 mW | 3.579 mW | 9.352 mW | sign-off power and goals, same run |
 | Partition setup / hold slack | at least 0 | +0.381 ns / +0.048 ns | +1.028 ns / +0.055 ns | sign-off slack, same run |
 | Partition clock latency / skew / slew | | 1.242 ns / 0.290 ns / 94.7 ps | 1.028 ns / 0.174 ns / 42.8 ps | sign-off clocks, same run |
 | Chip power on the workload | 66.0 mW | not measured | 82.2 mW | sign-off power |
@@ -22,7 +23,7 @@ Release 2.0 rebuilds revision 2's function from RTL with clock gating, for 20% l
 | Mutants caught, chip all / control | 85% / 70% | 27 of 30 / 18 of 20 | 28 of 30 / 18 of 20 | sign-off mutants |
 | Mutants caught, partition, without its extra bench (as at a release) | 85% / 70% | 26 of 30 / 18 of 20 | 28 of 30 / 18 of 20 | sign-off mutants |
 
-The partition run's figures come from `signoff run signoff/dpp_channel.toml` on the partition built by `make channel-abstract` at commit 727db4f. Later commits keep its RTL and flow, and add one run to its bench list and an L and G sweep to its own bench. The chip's function figures come from `signoff run --only lock,design,bench,coverage,mutants` at commit c893f8c, and the release-style partition figure from the same checks without the partition's extra bench at commit 7626681.
+The partition's figures come from `signoff run signoff/dpp_channel.toml` on the partition built by `make channel-abstract` at commit 727db4f, whose RTL and flow later commits keep; the run itself was of the tree of this README's commit, with one more run in its bench list and an L and G sweep in its own bench. The chip's function figures come from `signoff run --only lock,design,bench,coverage,mutants` at commit c893f8c, and the release-style partition figure from the same checks without the partition's extra bench at commit 7626681.
 
 ### What changed from release 1.1
 
@@ -35,7 +36,6 @@ The partition run's figures come from `signoff run signoff/dpp_channel.toml` on 
 ### Open
 
 - The chip's layout: global routing converges, but the reroute after its timing repair stalled with many hold misses between the spectra banks' small gated trees and at the readout FIFO's data pins (`runs/release_2_0.rst`). Chip power, timing, IR drop, DRC, LVS, the own checks, the netlist simulations, the views and the pin list of release 2.0 have not run, and `tb/pending` lists the chip's sign-off with that reason.
-- The partition's record in `runs/signoff.csv` is release 1.1's until a release run records release 2.0.
 - Partition mutant 14 (a gate's test enable stuck at 0, with `scan_enable` held at 0) is left a survivor by sign-off, which its rules set aside (Design review, section Surviving mutants).
 - No RTL freeze of release 2.0 is declared yet, since the first full pass of the chip has not ended.
 
