@@ -120,5 +120,9 @@ export MAX_ROUTING_LAYER    = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/antennas.tcl
 # Thirty rounds left one overflow at the FIFO's pin edge.
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+# The stage's own repair is skipped. On the gated chip the reroute after its timing repair ran for
+# over 30 minutes in maze routing, and the post-route ECO passes repair against extracted
+# parasitics anyway.
+export SKIP_INCREMENTAL_REPAIR = 1
 # Decap cells break Metal1 spacing on this kit, so the rows are filled with plain fill.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
