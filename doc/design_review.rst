@@ -192,7 +192,7 @@ Release 2.0 (Cortez-DPP plan, sections Clock gates of the partition, Clock gates
      - The SRAMs and pads keep 15.9 mW, since the function and its accesses are unchanged. With each partition cut 20% to 7.48 mW and the top's own logic 20% to 23.2 mW, the chip draws 69.0 mW against the goal of 66.
      - serious
      - The top's own logic gets a budget of at most 20.1 mW with the partitions at 7.5 mW, and release 1.1's power table is checked against it before the rebuild.
-     - ``make power-table`` on release 1.1's sign-off runs (``runs/power_release_1_1.rst``): top's own logic 28.971 mW, of which up to 9.1 mW of flops and 4.8 mW of leaf buffers lie in groups that change in under 1% of cycles; sign-off power and goals at both levels of release 2.0: the partition's development run passes at 3.579 mW (``runs/release_2_0.rst``), the chip's has not run
+     - ``make power-table`` on release 1.1's sign-off runs (``runs/power_release_1_1.rst``): top's own logic 28.971 mW, of which up to 9.1 mW of flops and 4.8 mW of leaf buffers lie in groups that change in under 1% of cycles; sign-off power and goals at both levels of release 2.0: the partition's development run passes at 3.579 mW (``runs/release_2_0.rst``); the chip's routed development database draws 43.911 mW before its post-route repair, and its whole sign-off has not run
    * - P2
      - The kit's only gate, ``sg13g2_slgcp_1``, has one size. Into eight flop clock pins and 100 um of wire its output rises in about 0.16 ns, over the 0.15 ns clock pin slew, and a group spread over 1.6 mm (the ten collars) under one gate cannot be balanced.
      - minor

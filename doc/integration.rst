@@ -300,7 +300,7 @@ Releases 1.0 and 1.1 are built from commit 9ed809b, whose ``make signoff`` build
 Release 2.0
 -----------
 
-Release 2.0 rebuilds revision 2's function with clock gating for less power, with the same pins, registers, ``ID``, outline, pads and macro places. Its partition is built and meets every sign-off check but the record, at 3.579 mW on the workload. Its chip is not routed yet (``runs/release_2_0.rst``), so every view and figure in these notes is still release 1.1's. In scan shift every clock gate is held open by ``scan_enable``, so the chains and the test procedures do not change.
+Release 2.0 rebuilds revision 2's function with clock gating for less power, with the same pins, registers, ``ID``, outline, pads and macro places. Its partition is signed off on its development build at 3.579 mW on the workload. Its chip is routed but not signed off (43.9 mW on the workload before its post-route repair, ``runs/release_2_0.rst``), so every view and figure in these notes is still release 1.1's. In scan shift every clock gate is held open by ``scan_enable``, so the chains and the test procedures do not change.
 
 Known limitations
 -----------------

@@ -206,3 +206,13 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      - not run
      - pair channels 72 to 73% filled; 410 clock delay cells
      - ``release_2_0.rst``
+   * - release 2.0: gated chip with global routing's repair skipped
+     - ``cortez_dpp``
+     - detailed route (0 violations); sign-off power, clocks, slack and electrical on it; first ECO pass stopped at antenna diode placement
+     - -3.803
+     - -57.5
+     - -0.122
+     - none
+     - 0 (router)
+     - 43.911 mW chip power before repair
+     - ``release_2_0.rst``

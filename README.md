@@ -2,13 +2,13 @@
 
 Cortez-DPP is a four-channel digital pulse processor for energy-dispersive X-ray spectrum imaging on an SEM, built in IHP SG13G2 at 100 MHz. Two dual-channel 14-bit ADC ports at 50 MSPS feed four channel partitions (`dpp_channel`, hardened once and placed four times), which shape the pulses and measure their energy. One shared event pipeline bins the events into double-buffered spectra in eight SRAMs, and at every pixel advance the finished spectra leave zero-suppressed over a 16-bit DDR link. The host configures the chip through packets on a 4-bit DDR command link. The chip has 64 signal pads, 16 supply pads and ten SRAM macros.
 
-![cortez_dpp, release 1.1, routed](runs/cortez_dpp_routed.png)
+![cortez_dpp, release 2.0 development build, routed before its post-route ECO](runs/cortez_dpp_routed.png)
 
 The specification is in `doc/plan.rst` (processing, architecture, budgets and floorplan) and `doc/interface.rst` (pins, packets and registers), with the design review in `doc/design_review.rst`.
 
 ## Release 2.0 (in progress)
 
-Release 2.0 rebuilds revision 2's function from RTL with clock gating, for 20% less power on the workload at both levels (chip at most 66.0 mW, partition at most 7.5 mW) with every other target unchanged. The plan's sections Clock gates of the partition, Clock gates of the chip and Power budget give the gates, their enables and the budget, which comes from release 1.1's power table (`make power-table`, `runs/power_release_1_1.rst`). The tree holds revision 2's sources, so `make signoff` builds and signs off this design only. Release 2.0 is not signed off. The partition is: `signoff run signoff/dpp_channel.toml` on its development build gave SIGNOFF PASS with 29 checks at 3.579 mW, and recorded its row of `runs/signoff.csv`. The chip has no signed-off database yet (`runs/release_2_0.rst`).
+Release 2.0 rebuilds revision 2's function from RTL with clock gating, for 20% less power on the workload at both levels (chip at most 66.0 mW, partition at most 7.5 mW) with every other target unchanged. The plan's sections Clock gates of the partition, Clock gates of the chip and Power budget give the gates, their enables and the budget, which comes from release 1.1's power table (`make power-table`, `runs/power_release_1_1.rst`). The tree holds revision 2's sources, so `make signoff` builds and signs off this design only. Release 2.0 is not signed off. The partition is: `signoff run signoff/dpp_channel.toml` on its development build gave SIGNOFF PASS with 29 checks at 3.579 mW, and recorded its row of `runs/signoff.csv`. The chip is routed, but its post-route ECO has not finished, so it has no signed-off database yet. On the routed database before repair the chip draws 43.911 mW on the workload (`runs/release_2_0.rst`).
 
 | Target | Limit | Release 2.0 so far | Release 1.1 | Check |
 |---|---|---|---|---|
@@ -16,8 +16,10 @@ Release 2.0 rebuilds revision 2's function from RTL with clock gating, for 20% l
 | Partition power on the workload | 7.5 mW | 3.579 mW | 9.352 mW | sign-off power and goals, same run |
 | Partition setup / hold slack | at least 0 | +0.381 ns / +0.048 ns | +1.028 ns / +0.055 ns | sign-off slack, same run |
 | Partition clock latency / skew / slew | | 1.242 ns / 0.290 ns / 94.7 ps | 1.028 ns / 0.174 ns / 42.8 ps | sign-off clocks, same run |
-| Chip power on the workload | 66.0 mW | not measured | 82.2 mW | sign-off power |
-| Chip timing, layout, own checks, netlist simulations | as release 1.1 | not run | passed | `make signoff` |
+| Chip power on the workload | 66.0 mW | 43.911 mW, routed before repair | 82.2 mW | sign-off power on the development build |
+| Top's own logic (clock network, flops, logic) | 20.1 mW budget | 13.72 mW (7.591 / 4.879 / 1.251), same run | 28.97 mW | same run |
+| Chip setup / hold slack | at least 0 | -3.803 ns / -0.122 ns before repair; +0.226 / +0.100 ns estimated after the first ECO pass's repair | +0.295 ns / +0.080 ns | sign-off slack; ECO estimate |
+| Chip layout checks, own checks, netlist simulations | as release 1.1 | not run | passed | `make signoff` |
 | Gates | | 28 in the partition, 167 at the top | 4 and 65 | `make gate-duty` |
 | Coverage at the top, lines / branches | 90% | 98.6% / 97.1% | 98.7% / 96.9% | sign-off coverage |
 | Mutants caught, chip all / control | 85% / 70% | 27 of 30 / 18 of 20 | 28 of 30 / 18 of 20 | sign-off mutants |
@@ -35,7 +37,7 @@ The partition's figures come from `signoff run signoff/dpp_channel.toml` on the 
 
 ### Open
 
-- The chip's layout: global routing converges, but the reroute after its timing repair stalled with many hold misses between the spectra banks' small gated trees and at the readout FIFO's data pins (`runs/release_2_0.rst`). Chip power, timing, IR drop, DRC, LVS, the own checks, the netlist simulations, the views and the pin list of release 2.0 have not run, and `tb/pending` lists the chip's sign-off with that reason.
+- The chip's post-route ECO: with global routing's own repair skipped the chip routes with no violations, and the first ECO pass repairs its estimate to setup +0.226 ns and hold +0.100 ns, but its detailed route took 42 minutes and its antenna repair found no site for 7 diodes (`runs/release_2_0.rst`). The hold misses sit between the spectra banks' small gated trees and at the SRAM data pins. The chip's sign-off, IR drop, DRC, LVS, the own checks, the netlist simulations, the views and the pin list of release 2.0 have not run, and `tb/pending` lists the chip's sign-off with that reason.
 - Partition mutant 14 (a gate's test enable stuck at 0, with `scan_enable` held at 0) is left a survivor by sign-off, which its rules set aside (Design review, section Surviving mutants).
 - No RTL freeze of release 2.0 is declared yet, since the first full pass of the chip has not ended.
 
