@@ -779,7 +779,7 @@ Two things bring the top's own logic under its budget. The tree builder took sg1
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``b78eaab``, whose ``rtl/`` tree (``0bb6fe17``) every later commit keeps unchanged. The first full pass and the closure runs after it found no fault that needed an RTL change: their misses were in the clock tree, the pad supplies, the constraints and the routing of long nets, and were fixed there. A later RTL change needs a reason from a report, a review or a failing test.
+Release 1.0's RTL was frozen at commit ``b78eaab``, whose ``rtl/`` tree (``0bb6fe17``) release 1.0 kept unchanged. Release 2.0 changes the RTL for its clock gates, and its freeze is declared once the chip's first full pass has ended, which it has not yet. For release 1.0, the first full pass and the closure runs after it found no fault that needed an RTL change: their misses were in the clock tree, the pad supplies, the constraints and the routing of long nets, and were fixed there. A later RTL change needs a reason from a report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1
