@@ -8,7 +8,7 @@ The specification is in `doc/plan.rst` (processing, architecture, budgets and fl
 
 ## Release 2.0 (in progress)
 
-Release 2.0 rebuilds revision 2's function from RTL with clock gating, for 20% less power on the workload at both levels (chip at most 66.0 mW, partition at most 7.5 mW) with every other target unchanged. The plan's sections Clock gates of the partition, Clock gates of the chip and Power budget give the gates, their enables and the budget, which comes from release 1.1's power table (`make power-table`, `runs/power_release_1_1.rst`). The tree holds revision 2's sources, so `make signoff` builds and signs off this design only. Release 2.0 is not signed off. The partition is: `signoff run signoff/dpp_channel.toml` on its development build gave SIGNOFF PASS with 29 checks at 3.579 mW, and recorded its row of `runs/signoff.csv`. The chip is routed, but its post-route ECO has not finished, so it has no signed-off database yet. On the routed database before repair the chip draws 43.911 mW on the workload (`runs/release_2_0.rst`).
+Release 2.0 rebuilds revision 2's function from RTL with clock gating, for 20% less power on the workload at both levels (chip at most 66.0 mW, partition at most 7.5 mW) with every other target unchanged. The plan's sections Clock gates of the partition, Clock gates of the chip and Power budget give the gates, their enables and the budget, which comes from release 1.1's power table (`make power-table`, `runs/power_release_1_1.rst`). The tree holds revision 2's sources, so `make signoff` builds and signs off this design only. Release 2.0 is not signed off as a whole. The partition is: `signoff run signoff/dpp_channel.toml` on its development build gave SIGNOFF PASS with 29 checks at 3.579 mW, after a run with `--record` had written its row of `runs/signoff.csv`. The chip is routed, but its post-route ECO has not finished, so it has no signed-off database yet. On the routed database before repair the chip draws 43.911 mW on the workload (`runs/release_2_0.rst`).
 
 | Target | Limit | Release 2.0 so far | Release 1.1 | Check |
 |---|---|---|---|---|
@@ -25,7 +25,7 @@ Release 2.0 rebuilds revision 2's function from RTL with clock gating, for 20% l
 | Mutants caught, chip all / control | 85% / 70% | 27 of 30 / 18 of 20 | 28 of 30 / 18 of 20 | sign-off mutants |
 | Mutants caught, partition, without its extra bench (as at a release) | 85% / 70% | 26 of 30 / 18 of 20 | 28 of 30 / 18 of 20 | sign-off mutants |
 
-The partition's figures come from `signoff run signoff/dpp_channel.toml` on the partition built by `make channel-abstract` at commit 727db4f, whose RTL and flow later commits keep; the run itself was of the tree of this README's commit, with one more run in its bench list and an L and G sweep in its own bench. The chip's function figures come from `signoff run --only lock,design,bench,coverage,mutants` at commit c893f8c, and the release-style partition figure from the same checks without the partition's extra bench at commit 7626681.
+The partition's figures come from `signoff run signoff/dpp_channel.toml` on the partition built by `make channel-abstract` at commit 727db4f, whose partition RTL and flow later commits keep. The sign-off run read the benches of commit fdd8c07, which add one run to the partition's bench list and an L and G sweep to its own bench. The chip's function figures come from `signoff run --only lock,design,bench,coverage,mutants` at commit c893f8c, and the release-style partition figure from the same checks without the partition's extra bench at commit 7626681.
 
 ### What changed from release 1.1
 
