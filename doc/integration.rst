@@ -136,7 +136,7 @@ The 200 ns let the slowest clocks (20 ns) make ten edges, more than the four tha
 
 After ``rst_n`` rises:
 
-- the first ADC sample delivered is the one whose upper half comes on the third rising edge of its port's clock (an edge within 3 ns of the ``rst_n`` rise may count or not);
+- the first ADC sample delivered is the one whose upper half comes on the third rising edge of its port's clock (an edge within 10 ns after the ``rst_n`` rise may count or not);
 - the host holds ``cmd_valid`` low for at least three ``cmd_clk`` periods before its first packet;
 - strobes that are already high are not taken as edges;
 - every channel refills its delay lines (160 samples at the default L and G) before it is live;

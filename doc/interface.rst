@@ -135,11 +135,11 @@ Each ADC port carries one 14-bit sample of each of its two channels per clock pe
      - channel 0 (or 2) bits ``[6:0]``
      - channel 1 (or 3) bits ``[6:0]``
 
-Samples are unsigned ADC codes. The ADC clock may run up to 0.05% faster than half the core clock. Every sample is then still processed. A sample that finds the crossing FIFO full is dropped, counted in ``ADC_A_DROPS`` or ``ADC_B_DROPS``, and both channels of that port restart their shapers (plan, section Channel restart). An ADC clock that stops for more than two sample periods also restarts both channels.
+Samples are unsigned ADC codes. The ADC clock may run up to 0.05% faster than half the core clock. Every sample is then still processed. A sample that finds the crossing FIFO full is dropped, counted in ``ADC_A_DROPS`` or ``ADC_B_DROPS``, and both channels of that port restart their shapers (plan, section Channel restart). An ADC clock that stops for more than two sample periods also restarts both channels. An ADC clock may stop at either level.
 
 The port writes a sample into its crossing FIFO at the rising edge that follows the sample's own, once both halves are captured. The last sample before the ADC clock stops therefore waits in the capture registers and is delivered at the first rising edge after the clock starts again, ahead of the new samples and after the restart that the stop causes. A reset of the port clears it.
 
-After a reset of the port, with its clock running, two rising edges release the port's reset synchronizer. The sample whose upper half comes on the third rising edge after the reset ends is the first one delivered, and every later sample is delivered. No sample made from reset values of the capture registers is ever delivered. For ``rst_n`` the reset ends at the pin's rising edge, and an ADC clock edge within 3 ns of it may count or not. For a domain reset it ends 16 core cycles after the ``RESET`` write executes.
+After a reset of the port, with its clock running, two rising edges release the port's reset synchronizer. The sample whose upper half comes on the third rising edge after the reset ends is the first one delivered, and every later sample is delivered. No sample made from reset values of the capture registers is ever delivered. For ``rst_n`` the reset ends at the pin's rising edge, and an ADC clock edge within 10 ns after the ``rst_n`` rise may count or not. For a domain reset it ends 16 core cycles after the ``RESET`` write executes.
 
 Command link
 ------------
@@ -176,18 +176,18 @@ The host sends packets of bytes as nibbles, high nibble first, one nibble on eac
 
 The check byte is the bitwise inverse of the XOR of all earlier bytes of the packet. A packet is dropped, and ``CMD_ERRORS`` counts it, when its nibble count is odd, its byte count is not exactly 5 for a write or 3 for a read, its first byte is neither command, or its check byte is wrong. A dropped packet has no effect, and the next packet is decoded normally.
 
-Packets are executed in the order they arrive. A write takes effect before any later packet is executed, so a read that follows a write to the same register returns the written value (for read-write registers). A read captures the register's value when it executes and places it in the response register, which holds one response until the link has sent it. A read that finds the response register full is dropped and counted in ``READ_DROPS``. A write to an unused address, or to a read-only register, is ignored without error. A read of an unused address returns 0.
+Packets are executed in the order they arrive. A packet executes 5 to 7 core cycles after the ``cmd_clk`` edge that carries its first invalid nibble (5 or 6 after a falling edge, 6 or 7 after a rising edge, as the crossing's synchronizer resolves). A write reaches a chip register one cycle after it executes. It reaches the channel registers, and L and G reach the partitions, 2 cycles after it executes. A write takes effect before any later packet is executed, so a read that follows a write to the same register returns the written value (for read-write registers). A read captures the register's value when it executes and places it in the response register, which holds one response until the link has sent it. A read that finds the response register full is dropped and counted in ``READ_DROPS``. A write to an unused address, or to a read-only register, is ignored without error. A read of an unused address returns 0.
 
 After ``rst_n`` or a command domain reset, nibbles are ignored until the first invalid nibble, so a packet already running at the release is lost without an error count. A packet of a single nibble counts in ``CMD_ERRORS``. A read loads the response register three core cycles after it executes, and a second read that arrives while the first is still loading is dropped and counted like one that finds the register full.
 
 The command link has no flow control. The receiver accepts one packet byte every 20 ns without loss, however long the output link is stalled.
 
-The host may stop ``cmd_clk`` between packets, held low. After a packet's last nibble it keeps the clock running for at least two more periods with ``cmd_valid`` low, because the receiver sees the end of the packet only through those edges. A packet is executed on time even when the clock stops right after these two periods. Before the next packet the clock runs for at least three periods with ``cmd_valid`` low, which also covers a command domain reset that ended while the clock was stopped. The clock never stops inside a packet or while ``rst_n`` is low.
+The host may stop ``cmd_clk`` between packets, held low. After a packet's last nibble it keeps the clock running for at least two more periods with ``cmd_valid`` low, because the receiver sees the end of the packet only through those edges. A packet is executed on time even when the clock stops right after these two periods. Before the next packet the clock runs for at least three periods with ``cmd_valid`` low, which also covers a command domain reset that ended while the clock was stopped. While ``cmd_clk`` runs, one invalid nibble between packets is enough. The three idle periods apply after a stop. The clock never stops inside a packet or while ``rst_n`` is low.
 
 Output link
 -----------
 
-The link sends one 16-bit word on every ``core_clk`` cycle in which it has a word and ``out_ready`` allows it. ``out_clk`` is ``core_clk`` divided by two and runs continuously while ``rst_n`` is high, so each edge of ``out_clk`` marks one word slot, and data change together with the clock edge within 1.5 ns. The receiver samples each word with ``out_valid`` high; slots with ``out_valid`` low carry no word. During reset and while test mode is set, ``out_valid`` is low.
+The link sends one 16-bit word on every ``core_clk`` cycle in which it has a word and ``out_ready`` allows it. ``out_clk`` is ``core_clk`` divided by two and runs continuously while ``rst_n`` is high, so each edge of ``out_clk`` marks one word slot, and data change together with the clock edge within 1.5 ns. The receiver samples each word with ``out_valid`` high; slots with ``out_valid`` low carry no word. Once a sequence starts, its words leave in consecutive slots, except while ``out_ready`` stops the link. During reset and while test mode is set, ``out_valid`` is low.
 
 ``out_ready`` is synchronized on chip. After ``out_ready`` goes low at the pin, at most 8 more words are sent. Sending resumes at most 8 core cycles after ``out_ready`` goes high. Words are never lost or repeated across a stop.
 
@@ -286,7 +286,7 @@ After reset and after every BIST run, both banks of every detector are cleared (
 Registers
 ---------
 
-Registers are 16 bits wide. Addresses ``0x00`` to ``0x3f`` are the chip's own; ``0x40 + 16 * c + r`` is register ``r`` of channel ``c``. Reset values apply after ``rst_n``. Bits of a register outside its field are ignored on write and read as 0.
+Registers are 16 bits wide. Addresses ``0x00`` to ``0x3f`` are the chip's own; ``0x40 + 16 * c + r`` is register ``r`` of channel ``c``. Reset values apply after ``rst_n``. Bits of a register outside its field are ignored on write and read as 0. A field without a bit range holds all 16 bits, and the range checks of ``SLOW_*`` and ``FAST_*`` apply to the whole written value.
 
 .. list-table:: Chip registers
    :header-rows: 1
@@ -315,7 +315,7 @@ Registers are 16 bits wide. Addresses ``0x00`` to ``0x3f`` are the chip's own; `
      - ``STATUS``
      - R
      - ``0x08``
-     - bit 0 BIST busy, bit 1 BIST pass, bit 2 BIST fail, bit 3 clearing, bit 4 ``run``, bit 5 BIST request waiting, bit 6 readout idle
+     - bit 0 BIST busy, bit 1 BIST pass, bit 2 BIST fail, bit 3 clearing, bit 4 the ``run`` bit of ``CONTROL``, bit 5 BIST request waiting, bit 6 readout idle: no spectra clear, no header queued or waiting, the readout FIFO empty and no sequence being sent
    * - ``0x04``
      - ``SLOW_A_RISE``
      - RW
@@ -491,7 +491,7 @@ Where requests meet
    * - a domain reset bit and traffic on that domain
      - the domain's transfer in progress is lost; other domains continue
    * - ``pixel_advance`` and ``beam_blank`` changing together
-     - the advance is taken first, then the blank level applies to the new dwell
+     - within one core period of each other, either order can occur, so one cycle at the boundary may be blanked in the old dwell or unblanked in the new one
 
 Resets
 ------
@@ -551,7 +551,7 @@ The controller takes a rising edge of the synchronized ``bist_start`` only while
      - request ignored; the pins keep the previous result
      - request ignored; the pins and ``STATUS`` bits 1 and 2 clear as above
 
-A waiting request is dropped when ``run`` is set before its run starts. It starts once the event pipeline has drained, every bank is free, the header queue, readout FIFO and transmitter are empty, and no clear of the spectra is running. ``bist_busy`` (``STATUS`` bit 0) is set from the start of the run until its result.
+A waiting request is dropped when ``run`` is set before its run starts. It starts once the event pipeline has drained, every bank is free, the header queue, readout FIFO and transmitter are empty, and no clear of the spectra is running. A read response that waits for the link may or may not hold it. ``bist_busy`` (``STATUS`` bit 0) is set from the start of the run until its result.
 
 In revision 2 the pins read 0 0 from the cycle after the edge is seen until the run that the edge started has ended. Both pins low 22,000 cycles after an edge therefore always mean that there is no result for that request yet: it waits, it was dropped by ``run``, or it was ignored because ``run`` was set. A request that meets a waiting or running request is ignored without a trace, so before repeating a request the host or tester reads ``STATUS`` and repeats only when bits 0 and 5 are both clear. ``rst_n`` clears the pins in both revisions.
 

@@ -91,7 +91,7 @@ When ``acc(mc)`` of a pending candidate is computed, the peak register loads (pi
     e      = acc(mc) - (B >>> 6)
     energy = clamp(e >>> ENERGY_SHIFT, 0, 65535)
 
-The baseline used is the one before step ``mc``. The capture cycle follows the last sample of step ``mc`` by a fixed pipeline delay: ``event_valid`` leaves 18 cycles after ``sample_last`` at the partition's pins, and up to 3 cycles later when samples arrive in a burst. The event is dropped if ``dwell_dead`` is set in the capture cycle, and discarded if ``dwell_blank`` is set. A veto, pile-up window or restart that starts after the last sample of step ``mc`` cannot hold a candidate pending at its capture step, so only the dwell decides. Captures of steps written before an L or G change are dropped. At the partition's pins this applies to every capture whose step has its tap 3 registered at the same clock edge as the new ``slow_rise`` or ``slow_flat`` value, or at a later edge. Otherwise it leaves the partition one cycle later with its energy, rise time and the registered ``dwell_bank`` of the capture cycle.
+The baseline used is the one before step ``mc``. The capture cycle follows the last sample of step ``mc`` by a fixed pipeline delay: ``event_valid`` leaves 18 cycles after ``sample_last`` at the partition's pins, and up to 3 cycles later when samples arrive in a burst. The event is dropped if ``dwell_dead`` is set in the capture cycle, and discarded if ``dwell_blank`` is set. A veto, pile-up window or restart that starts after the last sample of step ``mc`` cannot hold a candidate pending at its capture step, so only the dwell decides. Captures of steps written before an L or G change are dropped. At the partition's pins this applies to every capture whose step has its tap 3 registered at the same clock edge as the new ``slow_rise`` or ``slow_flat`` value, or at a later edge. A step's tap 3 is registered at the partition's pins 15 or 16 core cycles after the ADC clock's rising edge that writes the step's last sample into the crossing FIFO, as the FIFO's synchronizer resolves. Otherwise it leaves the partition one cycle later with its energy, rise time and the registered ``dwell_bank`` of the capture cycle.
 
 Dead time
 ~~~~~~~~~
@@ -627,7 +627,7 @@ These registers stay on the free clock:
 Clock gates of the chip
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-Release 2.0 adds 102 gates at the top to the 65 of release 1.1, under the same rules as the partition's. A gate serves the registers of one module instance, so a group spread over the die (the BIST collars, the four banks) has one gate at each instance. The two collars of a spectra bank share their bank's collar gate, so that synthesis keeps one copy of their equal broadcast registers, as it did in release 1.1. With a gate in each collar it kept 21 more flops per bank, which filled the bank's pair channel at 77% and overflowed it once scan replacement and the tree had added their cells. Gates of registers whose reset value is read, or that start a run from reset (the slow-delay step, job and setting copies, the link sequencer, the counters and the collars), are also open while ``rst_n`` is low, for the reason given above. ``histogram_bank`` gains a ``scan_enable`` port for its gates.
+Release 2.0 adds 102 gates at the top to the 65 of release 1.1, under the same rules as the partition's. A gate serves the registers of one module instance, so a group spread over the die (the BIST collars, the four banks) has one gate at each instance. The two collars of a spectra bank share their bank's collar gate, so that synthesis keeps one copy of their equal broadcast registers, as it did in release 1.1. With a gate in each collar it kept 21 more flops per bank, which filled the bank's pair channel at 77% and overflowed it once scan replacement and the tree had added their cells. Gates of registers whose reset value is read, or that start a run from reset (the slow-delay step, job and setting copies, the link sequencer, the counters and the collars), are also open while ``rst_n`` is low, for the reason given above. The gates of the four ``SAMPLES_HIGH`` copies in ``config_decoder`` (enable: the copy or the clear) are the exception, so a two-state simulation that starts with ``rst_n`` already low reads their start values until the first ``SAMPLES_LOW`` read. Silicon and four-state simulation clear them on the level. ``histogram_bank`` gains a ``scan_enable`` port for its gates.
 
 The duty is the share of core cycles in which the gate is open on the ``workload`` run (``make gate-duty``). The saving is estimated from the chip's per-instance power table of release 1.1 in the same way as for the partition. Gates repeated per bank, channel or port are one row, with the saving of all of them.
 
