@@ -180,6 +180,13 @@ to = ["u_channel0.scan_in", "u_channel1.scan_in", "u_channel2.scan_in", "u_chann
 modes = ["func", "bist"]
 reason = "scan input of a partition, which reaches only scan-flop test inputs that scan_enable, held at 0 outside test, deselects"
 
+# EXTRA BENCHES
+# The restart of a run while the previous run's closing header waits for a queue entry
+[[extra_bench]]
+top = "run_restart_tb"
+files = ["tests/chip/run_restart_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # MUTANTS
 [[mutants.keep]]
 module = "clock_gate"

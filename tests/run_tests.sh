@@ -39,6 +39,10 @@ step histogram_bank_unit tests/run_unit.sh
 step channel_bench signoff_only signoff/dpp_channel.toml lock,design,bench,mutants,coverage build/signoff/ci_channel
 step top_bench signoff_only signoff/cortez_dpp.toml lock,design,bench,mutants,coverage build/signoff/ci_top
 
+# RUN RESTART
+# A run set again while the previous closing header waits, on the RTL with two seeds and a random start
+step run_restart tests/chip/run_restart.sh
+
 # BIST ON THE RTL
 # A fault planted in each macro in turn, each showing its own bit of BIST_FLAGS
 step bist_rtl make sim-bist-rtl

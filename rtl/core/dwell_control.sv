@@ -116,6 +116,9 @@ module dwell_control (
   logic [31:0]             pixel_number;
   logic [15:0]             lost;
   logic                    closing;
+  logic                    closing_next_run;
+  logic [31:0]             close_pixel;
+  logic [15:0]             close_lost;
   bank_state_t             bank_state [2];
   logic [4:0]              bank_timer [2];
   logic [1:0]              bank_entry [2];
@@ -145,6 +148,9 @@ module dwell_control (
   logic        keep_reserved;
   logic        reserve;
   logic        close_now;
+  logic        close_needed;
+  logic        close_load;
+  logic        pixel_allocate;
   logic        allocate;
   logic [31:0] pixel_after;
   logic [31:0] allocate_pixel;
@@ -157,28 +163,32 @@ module dwell_control (
   logic        opened_next;
 
   assign advance_edge = pixel_advance_sync & ~advance_prev;
-  assign start_run    = run & ~running & ~closing;
+  assign start_run    = run & ~running & ~closing_next_run;
   assign stop_run     = ~run & running;
   assign start_dwell  = run & running & advance_edge;
   assign end_dwell    = in_dwell & (start_dwell | stop_run);
   assign dwell_after  = start_dwell | (in_dwell & ~end_dwell);
 
   // QUEUE ALLOCATION
-  // One entry is allocated per cycle: first to a dwell that ends unreserved, then
-  // to the running dwell, then to the closing header of a stopped run.
-  assign queue_full    = (tail[1:0] == head[1:0]) & (tail[2] != head[2]);
-  assign end_reserve   = end_dwell & ~reserved & ~queue_full;
-  assign lost_pixel    = end_dwell & ~reserved & queue_full;
-  assign keep_reserved = reserved & ~end_dwell;
-  assign reserve       = dwell_after & ~keep_reserved & ~queue_full & ~end_reserve;
-  assign close_now     = closing & ~queue_full;
-  assign allocate      = end_reserve | reserve | close_now;
+  // One entry is allocated per cycle: first to the waiting closing header of a stopped run,
+  // then to a dwell that ends unreserved, then to the running dwell. A closing header waits
+  // only while the queue is full and the next run starts at once, so the closing header
+  // still comes before every header of the new run, and a dwell that ends in the cycle the
+  // closing header takes a free entry is lost and counted.
+  assign queue_full     = (tail[1:0] == head[1:0]) & (tail[2] != head[2]);
+  assign close_now      = closing & ~queue_full;
+  assign end_reserve    = end_dwell & ~reserved & ~queue_full & ~close_now;
+  assign lost_pixel     = end_dwell & ~reserved & (queue_full | close_now);
+  assign keep_reserved  = reserved & ~end_dwell;
+  assign reserve        = dwell_after & ~keep_reserved & ~queue_full & ~end_reserve & ~close_now;
+  assign pixel_allocate = end_reserve | reserve;
+  assign allocate       = pixel_allocate | close_now;
 
   assign pixel_after    = end_dwell ? pixel_number + 32'd1 : pixel_number;
-  assign allocate_pixel = end_reserve ? pixel_number : pixel_after;
+  assign allocate_pixel = close_now ? close_pixel : end_reserve ? pixel_number : pixel_after;
 
   always_comb begin
-    if (start_run || allocate) begin
+    if (start_run || pixel_allocate) begin
       lost_next = '0;
     end else if (lost_pixel && lost != 16'hffff) begin
       lost_next = lost + 16'd1;
@@ -207,6 +217,7 @@ module dwell_control (
       current_entry <= '0;
       want          <= 1'b0;
       closing       <= 1'b0;
+      closing_next_run <= 1'b0;
     end else begin
       advance_prev  <= pixel_advance_sync;
       running       <= start_run | (running & run);
@@ -215,7 +226,40 @@ module dwell_control (
       opened        <= opened_next;
       current_entry <= current_next;
       want          <= want_next;
-      closing       <= (closing & ~close_now) | (stop_run & (lost_next != '0));
+      closing          <= (closing & ~close_now) | close_needed | closing_next_run;
+      closing_next_run <= (closing_next_run & ~close_now) | (close_needed & closing & ~close_now);
+    end
+  end
+
+  // CLOSING HEADER
+  // A run that stops with pixels lost since its last header needs a closing header. Its number
+  // and lost count wait in close_pixel and close_lost, so that the next run can start while the
+  // header waits for a free entry. A run that stops while the previous closing header still
+  // waits has lost every pixel; its own closing header waits in pixel_number and lost, moves
+  // to close_pixel and close_lost when the older header is queued, and the next run starts
+  // after that.
+  assign close_needed = stop_run & (lost_next != '0);
+  assign close_load   = (close_needed & (~closing | close_now)) | (close_now & closing_next_run);
+
+  logic close_clk;
+
+  clock_gate u_close_gate (
+    .clk         (clk),
+    .enable      (close_load | ~rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (close_clk)
+  );
+
+  always_ff @(posedge close_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_pixel <= '0;
+      close_lost  <= '0;
+    end else if (closing_next_run) begin
+      close_pixel <= pixel_number;
+      close_lost  <= lost;
+    end else begin
+      close_pixel <= pixel_after;
+      close_lost  <= lost_next;
     end
   end
 
@@ -451,7 +495,7 @@ module dwell_control (
         lost_q  <= '0;
       end else begin
         pixel_q <= allocate_pixel;
-        lost_q  <= lost;
+        lost_q  <= close_now ? close_lost : lost;
       end
     end
 
@@ -620,7 +664,7 @@ module dwell_control (
       assert (!readout_start || bank_state[readout_bank] == BANK_FULL);
       assert (!bank_free[0] || bank_state[0] == BANK_READING);
       assert (!bank_free[1] || bank_state[1] == BANK_READING);
-      assert (!closing || !in_dwell);
+      assert (!closing_next_run || (closing && !running && !in_dwell));
     end
   end
 
