@@ -94,19 +94,39 @@ foreach inst [$block getInsts] {
 # ANTENNA NETS
 # A gate that the routed database leaves over the antenna ratio gets a diode beside its pin, and
 # the net is routed again with the diode. The check reads the wires before repair changes the nets.
-set report $::env(REPORTS_DIR)/6_eco_antennas_in.log
-check_antennas -report_file $report
-set violations {}
-set file [open $report]
-while {[gets $file line] >= 0} {
-  if {[regexp {^Net: (\S+)} $line -> net_name]} {
-    set pin_name ""
-  } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
-  } elseif {[string match *VIOLATED* $line] && $pin_name ne ""} {
-    dict set violations $pin_name $net_name
+proc antenna_violations {report} {
+  check_antennas -report_file $report
+  set violations {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} {
+      set pin_name ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
+    } elseif {[string match *VIOLATED* $line] && $pin_name ne ""} {
+      dict set violations $pin_name $net_name
+    }
   }
+  close $file
+  return $violations
 }
-close $file
+
+proc place_diodes {violations prefix} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set count 0
+  dict for {pin_name net_name} $violations {
+    set iterm [$block findITerm $pin_name]
+    set box [$iterm getBBox]
+    set inst [odb::dbInst_create $block $diode ${prefix}_[incr count]]
+    $inst setLocation [expr {([$box xMin] + [$box xMax] - [$diode getWidth]) / 2}] \
+      [expr {([$box yMin] + [$box yMax] - [$diode getHeight]) / 2}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect [$iterm getNet]
+  }
+  return $count
+}
+
+set violations [antenna_violations $::env(REPORTS_DIR)/6_eco_antennas_in.log]
 
 # INSERTED CELLS
 # A cell in front of one input pin, placed at a given point. The legalizer moves it to free sites.
@@ -295,17 +315,7 @@ foreach pin [get_pins -of_objects [all_registers] -filter "is_clock == 1"] {
 utl::info FLW 410 "$upsized clock buffers upsized for slew."
 
 # ANTENNA DIODES
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-dict for {pin_name net_name} $violations {
-  set iterm [$block findITerm $pin_name]
-  set box [$iterm getBBox]
-  set inst [odb::dbInst_create $block $diode eco_antenna_[incr diodes]]
-  $inst setLocation [expr {([$box xMin] + [$box xMax] - [$diode getWidth]) / 2}] \
-    [expr {([$box yMin] + [$box yMax] - [$diode getHeight]) / 2}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect [$iterm getNet]
-}
+set diodes [place_diodes $violations eco_antenna]
 utl::info FLW 403 "$diodes antenna diodes beside gates over the ratio."
 
 # TIE CELLS AT MACRO PINS
@@ -494,14 +504,41 @@ detailed_route {*}$route_args
 step "Detailed route"
 
 # Rerouted nets can break the antenna rule again: up to three rounds of diodes and routing.
-# The repair reroutes the diodes' nets globally, and like the ECO's own global route it must allow
-# congestion, or it marks the guides congested and the detailed router refuses them (DRT-0352).
-set rounds 0
-while {[check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log] && $rounds < 3} {
-  repair_antennas sg13g2_antennanp -ratio_margin 20 -allow_congestion
+# repair_antennas legalizes its diodes within a short reach and stopped when seven of them found no
+# free site in the bank channels (DPL-0036), so the diodes go in as above, legalized with the
+# ECO's reach while every other cell stays locked. Routing must allow congestion, or it marks the
+# guides congested and the detailed router refuses them (DRT-0352).
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [antenna_violations $::env(REPORTS_DIR)/6_eco_antennas_$round.log]
+  if {![dict size $violations]} {
+    break
+  }
+  global_route -start_incremental -allow_congestion
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set diodes [place_diodes $violations eco_antenna_${round}]
+  detailed_placement -max_displacement {600 600}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net_name [lsort -unique [dict values $violations]] {
+    set net [$block findNet $net_name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 416 "Antenna round $round: $diodes diodes on [llength [lsort -unique [dict values $violations]]] nets."
+  global_route -end_incremental -allow_congestion
   detailed_route {*}$route_args
-  incr rounds
-  step "Antenna repair $rounds"
+  step "Antenna repair $round"
+}
+if {$round > 3 && [dict size [antenna_violations $::env(REPORTS_DIR)/6_eco_antennas_end.log]]} {
+  utl::warn FLW 417 "Gates over the antenna ratio remain after three rounds."
 }
 
 # FILL
