@@ -105,7 +105,7 @@ The project needs the machine's EDA tools on the path: `signoff` (the project's 
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model tests, the `histogram_bank` unit bench, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the RTL BIST bench with a fault in each macro, the partition through global placement, `signoff run --early` at both levels and the floorplan check with its bad-input case |
+| `make test` | the test command: model tests, the `histogram_bank` unit bench, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the chip's run-restart bench (`tests/chip/run_restart.sh`), the RTL BIST bench with a fault in each macro, the gate duty harness, the partition through global placement, `signoff run --early` at both levels and the floorplan check with its bad-input case |
 | `make model` | the Murphi models of the bank handshake and the read-modify-write pipeline (needs the `rumur` package) |
 | `make channel-final`, `make channel-abstract` | the partition to GDS, and its LEF and Liberty views, one corner per session |
 | `make top-place`, `make top-final`, `make top-eco`, `make top-gds` | the chip through placement, to the routed database, through the post-route ECO, and to the GDS with seal ring and fill |
