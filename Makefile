@@ -392,6 +392,16 @@ gate-duty-bad: gate-duty
 	sed '0,/^GATE /{/^GATE /d}' $(GATE_DUTY_DIR)/workload.log > $(GATE_DUTY_DIR)/missing_line.log
 	$(gate_duty) --log $(GATE_DUTY_DIR)/missing_line.log --expect-fail
 
+# COMMAND AND TAP LATENCY
+# The RTL's latencies behind the interface's execution figures and the plan's tap 3 figure,
+# over 50 phases of cmd_clk and of the ADC clock. The bad case expects a wrong tap 3 figure.
+.PHONY: latency latency-bad
+latency:
+	$(PYTHON_EXE) tests/chip/latency.py --work build/latency
+
+latency-bad:
+	$(PYTHON_EXE) tests/chip/latency.py --work build/latency --expect "tap 3 after the FIFO write=14" --expect-fail
+
 # PIN LIST
 # doc/pin_list.rst is written from the chip database and the interface document. The check fails
 # when the database disagrees with the interface's pin table or the plan's pad order, or when the

@@ -43,6 +43,10 @@ step top_bench signoff_only signoff/cortez_dpp.toml lock,design,bench,mutants,co
 # A run set again while the previous closing header waits, on the RTL with two seeds and a random start
 step run_restart tests/chip/run_restart.sh
 
+# COMMAND AND TAP LATENCY
+step latency make latency
+step latency_bad_input make latency-bad
+
 # BIST ON THE RTL
 # A fault planted in each macro in turn, each showing its own bit of BIST_FLAGS
 step bist_rtl make sim-bist-rtl

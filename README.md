@@ -105,12 +105,13 @@ The project needs the machine's EDA tools on the path: `signoff` (the project's 
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model tests, the `histogram_bank` unit bench, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the chip's run-restart bench (`tests/chip/run_restart.sh`), the RTL BIST bench with a fault in each macro, the gate duty harness, the partition through global placement, `signoff run --early` at both levels and the floorplan check with its bad-input case |
+| `make test` | the test command: model tests, the `histogram_bank` unit bench, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the chip's run-restart bench (`tests/chip/run_restart.sh`), the latency measurement with its bad case, the RTL BIST bench with a fault in each macro, the gate duty harness, the partition through global placement, `signoff run --early` at both levels and the floorplan check with its bad-input case |
 | `make model` | the Murphi models of the bank handshake and the read-modify-write pipeline (needs the `rumur` package) |
 | `make channel-final`, `make channel-abstract` | the partition to GDS, and its LEF and Liberty views, one corner per session |
 | `make top-place`, `make top-final`, `make top-eco`, `make top-gds` | the chip through placement, to the routed database, through the post-route ECO, and to the GDS with seal ring and fill |
 | `make signoff` | both levels to GDS (the chip through its three ECO passes), the whole sign-off run at both levels with `--record`, the own checks, the netlist simulations, the hand-off views, the pin list check and the antenna check |
 | `make signoff-eco` | the three ECO passes again from the chip's routed base, and every later step of `make signoff` |
+| `make latency`, `make latency-bad` | the RTL's command execution and slow tap latencies over 50 clock phases against the interface's and the plan's figures, and a case with a wrong figure |
 | `make sim-bist-rtl` | the BIST bench on the RTL with a fault planted in each macro in turn, and its stuck-bit case |
 | `make views`, `make views-check` | hand-off views of both levels in build/views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC per mode, scan chain order) and their read-back |
 | `make pin-list`, `make pin-list-check` | `doc/pin_list.rst` from the routed chip, and its check against the interface document |
