@@ -178,7 +178,14 @@ repair_design -slew_margin 20 -cap_margin 20
 step "Repair design"
 report_state "Repaired design"
 
-repair_timing -setup -setup_margin 0.1
+# A later pass reads the previous pass's database, whose global routes miss some pins of the nets
+# that pass changed, and rebuffering from those routes stopped repair (GRT-0703, RSZ-0074 before).
+# Later passes therefore repair setup by sizing, pin swaps, cloning and buffer removal only.
+if {$::env(ECO_ESTIMATE) eq "placement"} {
+  repair_timing -setup -setup_margin 0.1 -skip_buffering
+} else {
+  repair_timing -setup -setup_margin 0.1
+}
 step "Repair setup"
 
 # SRAM PIN DRIVERS
