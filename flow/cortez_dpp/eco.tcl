@@ -33,9 +33,16 @@ set_propagated_clock [all_clocks]
 # where the global route tree of a net added by the first pass missed one of its pins (RSZ-0074).
 source $::env(FASTROUTE_TCL)
 remove_fillers
+# In a later pass, incremental global routing of the nets that repair changes stopped at its first
+# setup move (GRT-0703, no routing segment at a pin position; RSZ-0074 before), even after all
+# nets had been routed globally again. Later passes therefore repair on placement estimates with
+# global routing off, and route every net globally once the edits are done.
+set incremental [expr {$::env(ECO_ESTIMATE) ne "placement"}]
 # The readout strip is crowded, and the added buffers stopped incremental routing there (GRT-0232)
 # until congestion was allowed. The detailed router clears it.
-global_route -start_incremental -allow_congestion
+if {$incremental} {
+  global_route -start_incremental -allow_congestion
+}
 estimate_parasitics -$::env(ECO_ESTIMATE)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
@@ -178,14 +185,7 @@ repair_design -slew_margin 20 -cap_margin 20
 step "Repair design"
 report_state "Repaired design"
 
-# A later pass reads the previous pass's database, whose global routes miss some pins of the nets
-# that pass changed, and rebuffering from those routes stopped repair (GRT-0703, RSZ-0074 before).
-# Later passes therefore repair setup by sizing, pin swaps, cloning and buffer removal only.
-if {$::env(ECO_ESTIMATE) eq "placement"} {
-  repair_timing -setup -setup_margin 0.1 -skip_buffering
-} else {
-  repair_timing -setup -setup_margin 0.1
-}
+repair_timing -setup -setup_margin 0.1
 step "Repair setup"
 
 # SRAM PIN DRIVERS
@@ -503,7 +503,11 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 408 "$changed nets to route again."
-global_route -end_incremental -allow_congestion
+if {$incremental} {
+  global_route -end_incremental -allow_congestion
+} else {
+  global_route -congestion_iterations 100 -allow_congestion
+}
 step "Global route"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1]
