@@ -35,8 +35,9 @@ source $::env(FASTROUTE_TCL)
 remove_fillers
 # In a later pass, incremental global routing of the nets that repair changes stopped at its first
 # setup move (GRT-0703, no routing segment at a pin position; RSZ-0074 before), even after all
-# nets had been routed globally again. Later passes therefore repair on placement estimates with
-# global routing off, and route every net globally once the edits are done.
+# nets had been routed globally again. A full global route of the routed chip ran over ten minutes
+# in congestion iterations. Later passes therefore repair on placement estimates with global
+# routing off, and start incremental routing once the edits are done (see ROUTING).
 set incremental [expr {$::env(ECO_ESTIMATE) ne "placement"}]
 # The readout strip is crowded, and the added buffers stopped incremental routing there (GRT-0232)
 # until congestion was allowed. The detailed router clears it.
@@ -487,6 +488,9 @@ step "Placement"
 # Every net whose pins changed or moved loses its wires and is routed again. So does every net with
 # a non-default rule (the clock trunk): the detailed router, started on their old wires, left 22 of
 # them open at their pins.
+if {!$incremental} {
+  global_route -start_incremental -allow_congestion
+}
 set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -501,13 +505,17 @@ foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  # With incremental routing started after the edits, a pin reconnected here marks the net for it
+  if {!$incremental} {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
 }
 utl::info FLW 408 "$changed nets to route again."
-if {$incremental} {
-  global_route -end_incremental -allow_congestion
-} else {
-  global_route -congestion_iterations 100 -allow_congestion
-}
+global_route -end_incremental -allow_congestion
 step "Global route"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1]
