@@ -216,3 +216,23 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      - 0 (router)
      - 43.911 mW chip power before repair
      - ``release_2_0.rst``
+   * - release 2.0: run restart RTL (8900d4a), base and first ECO pass (ec4100c)
+     - ``cortez_dpp``
+     - first ECO pass routed (0 violations), GDS with seal ring and fill, whole sign-off: 27 passed, failed slack, clocks, electrical
+     - -0.559
+     - -0.959
+     - -0.117
+     - none
+     - 0
+     - 735,394 um\ :sup:`2` cells, 63.4%; 44.159 mW
+     - ``release_2_0.rst``
+   * - release 2.0: second ECO pass (c6e2389)
+     - ``cortez_dpp``
+     - repair on placement estimates; detailed route ended after 64 iterations
+     - -0.009 (estimate)
+     - not kept
+     - +0.101 (estimate)
+     - none
+     - 13 (router)
+     - 1,198 nets routed again
+     - ``release_2_0.rst``

@@ -69,7 +69,7 @@ The gated RTL then took four attempts to reach global routing.
 
 A clean-checkout ``make signoff`` of commit acccd30, started beside the last of these, stalled at the same incremental reroute and was stopped.
 
-The fifth attempt skipped global routing's own repair (``SKIP_INCREMENTAL_REPAIR``), since the post-route ECO passes repair against extraction anyway. Global routing and detailed routing then finished with no overflow and no violations (picture ``cortez_dpp_routed.png``). Sign-off's power, clocks, slack and electrical checks on that routed database, before any repair (``signoff run`` with ``--only power,clocks,slack,electrical`` and the database of the base run in place of the ECO's), gave:
+The fifth attempt skipped global routing's own repair (``SKIP_INCREMENTAL_REPAIR``), since the post-route ECO passes repair against extraction anyway. Global routing and detailed routing then finished with no overflow and no violations. Sign-off's power, clocks, slack and electrical checks on that routed database, before any repair (``signoff run`` with ``--only power,clocks,slack,electrical`` and the database of the base run in place of the ECO's), gave:
 
 ::
 
@@ -112,9 +112,57 @@ The first ECO pass repaired the estimate to setup +0.226 ns and hold +0.278 ns (
 
 The run with the channels at 77% had -0.663 ns at the same stage, on the increment loop of ``u_hist3``, whose cells had been spread out of their channel.
 
+Run restart and the chip rebuilt
+--------------------------------
+
+Setting ``run`` while the closing header of the stopped run still waited for a header-queue entry did not start the new run until that header was queued, and ``dwell_control`` dropped every ``pixel_advance`` edge until then, with no packet and no lost count. ``dwell_control`` now keeps the waiting closing header's number and lost count in registers of their own, starts the new run at once and gives the closing header the first free entry (commit 8900d4a). ``tests/chip/run_restart_tb.sv`` runs the reported sequence: nine pixels with the link stalled, ``run`` cleared and set again while the closing header waits, six more edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run 2 of the sequence, seeds 1 and 2 and a random start
+     - Commit 52cec4a
+     - Commit 8900d4a
+   * - pixel packets + lost count
+     - 4 + 0 (of 6 edges)
+     - 5 + 1
+   * - first header of run 2
+     - pixel 0, lost 0
+     - pixel 1, lost 1
+   * - bench verdict
+     - fail
+     - pass
+
+The locked bench passes on the new RTL (18 of 18 runs), and the chip's function checks (``signoff run --only lock,design,bench,mutants,coverage``, the run-restart bench as an extra bench) gave lines 98.5%, branches 97.1% and mutants 27 of 30 and 18 of 20, the same survivors as before.
+
+The chip was built again from synthesis on that RTL in the development build, with the partition rebuilt from the same sources (its whole sign-off again SIGNOFF PASS, 29 checks, every figure equal to the run above). Synthesis to the routed base took 50 minutes on 8 threads, with setup +0.004 ns and hold +0.010 ns after the tree (placement parasitics) and 0 routing violations.
+
+The first ECO pass, with the antenna rounds now placing their own diodes, repaired the routed base (setup -4.676 ns, 197 slew misses before repair) and routed clean: detailed routing 13 minutes for 3,330 nets, then two antenna rounds of 68 and 8 diodes with 0 violations, 34 minutes in all. Its whole sign-off on its own GDS with seal ring and fill (a configuration that points ``[files]`` at the pass's database; picture ``cortez_dpp_routed.png``):
+
+::
+
+   FAIL  electrical   1 of 37 items passed
+           fail slew/func/slow_1p08V_125C: 38 pins over; worst u_hist1/u_bank1.u_macro/A_BIST_DIN[14] 2.492 ns (at most 0.5952)
+   FAIL  slack        68 of 84 items passed
+           fail setup/func/slow_1p08V_125C: -0.55874 ns, u_hist1/u_bank1.u_macro/A_DOUT[10] to u_hist1/read_data1[10]; 3 of 14815 endpoints miss
+           fail hold/func/slow_1p08V_125C: -0.11669 ns, u_slow/u_collar.value_q to u_slow/u_delay.u_macro/A_BIST_DIN[63]; 3 of 14737 endpoints miss
+           fail output_hold/func/slow_1p08V_125C: -0.061346 ns, u_link/valid_q to out_valid
+   FAIL  clocks       34 of 38 items passed
+           fail slew/func/typ_1p20V_25C: 239.64 ps (at most 150), u_link/out_data_core[5]/CLK; 5 of 6792 pins over
+   PASS  drc, lvs, ir (0.255%), power, goals, routing, antenna, equiv, gatesim, crossings and 17 more
+   SIGNOFF FAIL chip_eco1 (not signed off): 27 passed; failed: slack, clocks, electrical, record
+
+Power on the workload is 44.159 mW (goal 66.0): clock network 7.780, flops 4.850, logic 1.351, partitions and SRAMs 21.594, pads 8.583 mW. The record check has no row for that configuration's name. The misses are those that the second pass is for.
+
+The second pass stopped three times before it repaired:
+
+- With placement estimates, at its first setup move: ``GRT-0703 No segment was found in the routing that connects to the pin position``, also with ``-skip_buffering`` and also after a full global route at its start. With global routing estimates it stopped in repair_design (``RSZ-0074 ... found route to 7 pins, expected 8``) on a net that repair had just split at the readout FIFO, and before that on a net with a diode from the first pass's antenna rounds, whose global route in the database predates the diode.
+- A full global route of the routed chip ran over ten minutes in congestion iterations and was stopped.
+
+It now repairs with global routing off and starts incremental global routing after its edits (commit c6e2389). It then repaired its estimate to setup -0.009 ns and hold +0.313 / +0.101 ns, and routed 1,198 nets globally in 3 s, but detailed routing took all 64 iterations (52 minutes) and ended with 13 violations. The session then stopped with ``STA-0341 incomplete command at end of file``, since its script file had been changed while it ran, before it wrote its database. The pass was started again with the same script; its outcome is in the README.
+
 What is open on the chip, in the order we expect to take it:
 
-- The hold misses after the tree sit between the small gated trees of the spectra banks and at the readout FIFO's data pins. Each bank has thirteen gates, eight of them on groups of 10 to 13 flops (request, fetch, update, the four scan stages and the clear address), whose trees the flow balances only by their means. Fewer and larger gates there, and the delay padding taken to the leaves of those trees, are the next changes to judge at the tree stage.
-- The clock delay cells added for balance run on ungated branches and cost power that the estimate above does not count.
-- The first ECO pass's detailed route (42 minutes) and its antenna diodes, which found no site in crowded rows.
-- IR drop, DRC, LVS, the own checks and the netlist simulations of the gated chip have not run.
+- The second and third ECO passes: detailed routing that converges after repair, or a repair that leaves fewer nets to route. The hold misses sit between the spectra banks' small gated trees and at the SRAM data pins; fewer and larger bank gates, and delay padding at those trees' leaves, are the changes to judge at the tree stage.
+- The clock delay cells added for balance run on ungated branches and cost power.
+- The own checks, the netlist simulations, the views and the pin list of release 2.0 have not run, and no clean-checkout ``make signoff`` of release 2.0 has ended.

@@ -2,13 +2,15 @@
 
 Cortez-DPP is a four-channel digital pulse processor for energy-dispersive X-ray spectrum imaging on an SEM, built in IHP SG13G2 at 100 MHz. Two dual-channel 14-bit ADC ports at 50 MSPS feed four channel partitions (`dpp_channel`, hardened once and placed four times), which shape the pulses and measure their energy. One shared event pipeline bins the events into double-buffered spectra in eight SRAMs, and at every pixel advance the finished spectra leave zero-suppressed over a 16-bit DDR link. The host configures the chip through packets on a 4-bit DDR command link. The chip has 64 signal pads, 16 supply pads and ten SRAM macros.
 
-![cortez_dpp, release 2.0 development build, routed before its post-route ECO](runs/cortez_dpp_routed.png)
+![cortez_dpp, release 2.0 development build after its first post-route ECO pass](runs/cortez_dpp_routed.png)
 
 The specification is in `doc/plan.rst` (processing, architecture, budgets and floorplan) and `doc/interface.rst` (pins, packets and registers), with the design review in `doc/design_review.rst`.
 
 ## Release 2.0 (in progress)
 
-Release 2.0 rebuilds revision 2's function from RTL with clock gating, for 20% less power on the workload at both levels (chip at most 66.0 mW, partition at most 7.5 mW) with every other target unchanged. The plan's sections Clock gates of the partition, Clock gates of the chip and Power budget give the gates, their enables and the budget, which comes from release 1.1's power table (`make power-table`, `runs/power_release_1_1.rst`). The tree holds revision 2's sources, so `make signoff` builds and signs off this design only. Release 2.0 is not signed off as a whole. The partition is: `signoff run signoff/dpp_channel.toml` on its development build gave SIGNOFF PASS with 29 checks at 3.579 mW, after a run with `--record` had written its row of `runs/signoff.csv`. The chip is routed, but its post-route ECO has not finished, so it has no signed-off database yet. On the routed database before repair the chip draws 43.911 mW on the workload (`runs/release_2_0.rst`).
+Release 2.0 rebuilds revision 2's function from RTL with clock gating, for 20% less power on the workload at both levels (chip at most 66.0 mW, partition at most 7.5 mW) with every other target unchanged. The plan's sections Clock gates of the partition, Clock gates of the chip and Power budget give the gates, their enables and the budget, which comes from release 1.1's power table (`make power-table`, `runs/power_release_1_1.rst`). The tree holds revision 2's sources, with the run restart of the interface's section Pixels and dwells, so `make signoff` builds and signs off this design only.
+
+Release 2.0 is not signed off as a whole. The partition is: `signoff run signoff/dpp_channel.toml` on its development build gave SIGNOFF PASS with 29 checks at 3.579 mW, and a clean clone of commit ec4100c built it again with the same figures (SIGNOFF PASS, 27 checks, lock and record not applicable there). The chip, built from synthesis on the RTL of commit 8900d4a, is routed and through its first post-route ECO pass, whose whole sign-off fails slack, clocks and electrical but passes DRC, LVS, IR drop, power and the other 23 checks (`runs/release_2_0.rst`). Its later ECO passes do not yet route to a clean database, so the chip has no signed-off database, and `tb/pending` lists its sign-off.
 
 | Target | Limit | Release 2.0 so far | Release 1.1 | Check |
 |---|---|---|---|---|
@@ -16,28 +18,33 @@ Release 2.0 rebuilds revision 2's function from RTL with clock gating, for 20% l
 | Partition power on the workload | 7.5 mW | 3.579 mW | 9.352 mW | sign-off power and goals, same run |
 | Partition setup / hold slack | at least 0 | +0.381 ns / +0.048 ns | +1.028 ns / +0.055 ns | sign-off slack, same run |
 | Partition clock latency / skew / slew | | 1.242 ns / 0.290 ns / 94.7 ps | 1.028 ns / 0.174 ns / 42.8 ps | sign-off clocks, same run |
-| Chip power on the workload | 66.0 mW | 43.911 mW, routed before repair | 82.2 mW | sign-off power on the development build |
-| Top's own logic (clock network, flops, logic) | 20.1 mW budget | 13.72 mW (7.591 / 4.879 / 1.251), same run | 28.97 mW | same run |
-| Chip setup / hold slack | at least 0 | -3.803 ns / -0.122 ns before repair; +0.226 / +0.100 ns estimated after the first ECO pass's repair | +0.295 ns / +0.080 ns | sign-off slack; ECO estimate |
-| Chip layout checks, own checks, netlist simulations | as release 1.1 | not run | passed | `make signoff` |
-| Gates | | 28 in the partition, 167 at the top | 4 and 65 | `make gate-duty` |
-| Coverage at the top, lines / branches | 90% | 98.6% / 97.1% | 98.7% / 96.9% | sign-off coverage |
+| Chip sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 passed, failed slack, clocks, electrical (record not applicable to the scratch configuration) | SIGNOFF PASS | whole sign-off of the first ECO pass's database |
+| Chip power on the workload | 66.0 mW | 44.159 mW | 82.2 mW | sign-off power and goals, same run |
+| Top's own logic (clock network, flops, logic) | 20.1 mW budget | 13.98 mW (7.780 / 4.850 / 1.351) | 28.97 mW | same run |
+| Chip setup / hold slack | at least 0 | -0.559 ns (3 endpoints) / -0.117 ns (3 endpoints) | +0.295 ns / +0.080 ns | sign-off slack, same run |
+| Chip slew at SRAM pins, clock pin slew | 0.595 ns, 150 ps | 2.492 ns at one BIST data pin (38 pins over), 239.6 ps (5 pins over) | within | sign-off electrical and clocks, same run |
+| Chip DRC / LVS / IR drop | clean / clean / 1% | clean / clean / 0.255% | clean / clean / within | sign-off drc, lvs, ir, same run |
+| Own checks, netlist simulations, views, pin list | as release 1.1 | not run | passed | `make signoff` |
+| Gates | | 28 in the partition, 168 at the top | 4 and 65 | `make gate-duty` |
+| Coverage at the top, lines / branches | 90% | 98.5% / 97.1% | 98.7% / 96.9% | sign-off coverage |
 | Mutants caught, chip all / control | 85% / 70% | 27 of 30 / 18 of 20 | 28 of 30 / 18 of 20 | sign-off mutants |
 | Mutants caught, partition, without its extra bench (as at a release) | 85% / 70% | 26 of 30 / 18 of 20 | 28 of 30 / 18 of 20 | sign-off mutants |
 
-The partition's figures come from `signoff run signoff/dpp_channel.toml` on the partition built by `make channel-abstract` at commit 727db4f, whose partition RTL and flow later commits keep. The sign-off run read the benches of commit fdd8c07, which add one run to the partition's bench list and an L and G sweep to its own bench. The chip's function figures come from `signoff run --only lock,design,bench,coverage,mutants` at commit c893f8c, and the release-style partition figure from the same checks without the partition's extra bench at commit 7626681.
+The partition's figures come from `signoff run signoff/dpp_channel.toml` on the partition built by `make channel-abstract` at commit 8900d4a, whose partition RTL and flow equal those of commit 727db4f. The chip's figures come from `signoff run` of the first ECO pass's database in the same build (base from commit 8900d4a's flow, first ECO pass from commit ec4100c's), with `[files]` pointed at that pass's database and GDS; the function figures of the chip from `signoff run --only lock,design,bench,coverage,mutants` at commit 8900d4a, and the release-style partition figure from the same checks without the partition's extra bench at commit 7626681.
 
 ### What changed from release 1.1
 
 - Both trees are built from small buffers. The tree builder had taken sg13g2_buf_16 for all of the partition's 266 clock cells and sg13g2_buf_8 for all of the chip's, which drew 4.5 of the partition's 9.35 mW. On release 1.1's RTL with sg13g2_buf_2 leaf clusters the partition signed off at 6.458 mW.
-- 791 of the partition's 1,013 register bits and most of the top's registers run on clock gates through the `clock_gate` wrapper, 28 in the partition and 167 at the top. A gated register has no load enable of its own, every gate's test enable is `scan_enable`, and the collars and macro interface registers open for BIST. Synchronizers, FIFO pointers, the partitions' port registers, the link's output registers, the BIST result pins and `STATUS`, the self-clearing reset bits and the low bytes of the counters stay on the free clock.
+- 791 of the partition's 1,013 register bits and most of the top's registers run on clock gates through the `clock_gate` wrapper, 28 in the partition and 168 at the top. A gated register has no load enable of its own, every gate's test enable is `scan_enable`, and the collars and macro interface registers open for BIST. Synchronizers, FIFO pointers, the partitions' port registers, the link's output registers, the BIST result pins and `STATUS`, the self-clearing reset bits and the low bytes of the counters stay on the free clock.
 - The BIST collars of the spectra banks and the delay SRAM compare their parent's read data register, and the collars of one parent share one gate, so synthesis keeps one copy of their equal registers as in release 1.1.
 - The partition's bench list adds the chip bench's `registers` run from random register values, and the partition has a bench of its own (`tests/channel/dpp_channel_tb.sv`, an extra bench of its sign-off), which catches the slow shaper's guard mutant that had no test in release 1.1.
 - `make gate-duty` measures each gate's duty on the workload, and `make power-table` splits a sign-off run's power by kind, hierarchy and register group.
+- Setting `run` while the closing header of the stopped run still waits for a queue entry starts the new run at once; before, every `pixel_advance` edge until that header was queued was dropped with no packet and no lost count. `tests/chip/run_restart_tb.sv` runs that sequence (an extra bench of the chip's sign-off and a step of `make test`), and `make latency` measures the command execution and slow tap latencies that the interface and plan now give.
 
 ### Open
 
-- The chip's post-route ECO: with global routing's own repair skipped the chip routes with no violations, and the first ECO pass repairs its estimate to setup +0.226 ns and hold +0.100 ns, but its detailed route took 42 minutes and its antenna repair found no site for 7 diodes (`runs/release_2_0.rst`). The hold misses sit between the spectra banks' small gated trees and at the SRAM data pins. The chip's sign-off, IR drop, DRC, LVS, the own checks, the netlist simulations, the views and the pin list of release 2.0 have not run, and `tb/pending` lists the chip's sign-off with that reason.
+- The chip's second and third ECO passes. The first pass repairs the routed base and routes clean (0 violations, antenna rounds included). The second pass, repairing on placement estimates with global routing off (incremental global routing stopped its repair with GRT-0703 and RSZ-0074 on this database), repaired its estimate to setup -0.009 ns and hold +0.101 ns, but its detailed routing ended after 64 iterations with 13 violations. The hold misses sit between the spectra banks' small gated trees and at the SRAM data pins (`runs/release_2_0.rst`).
+- The own checks, the netlist simulations, the views, the pin list and the strict antenna check of release 2.0's chip have not run, and no clean-checkout `make signoff` of release 2.0 has ended.
 - Partition mutant 14 (a gate's test enable stuck at 0, with `scan_enable` held at 0) is left a survivor by sign-off, which its rules set aside (Design review, section Surviving mutants).
 - No RTL freeze of release 2.0 is declared yet, since the first full pass of the chip has not ended.
 
