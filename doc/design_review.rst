@@ -192,17 +192,17 @@ Release 2.0 (Cortez-DPP plan, sections Clock gates of the partition, Clock gates
      - The SRAMs and pads keep 15.9 mW, since the function and its accesses are unchanged. With each partition cut 20% to 7.48 mW and the top's own logic 20% to 23.2 mW, the chip draws 69.0 mW against the goal of 66.
      - serious
      - The top's own logic gets a budget of at most 20.1 mW with the partitions at 7.5 mW, and release 1.1's power table is checked against it before the rebuild.
-     - ``make power-table`` on release 1.1's sign-off runs (``runs/power_release_1_1.rst``): top's own logic 28.971 mW, of which up to 9.1 mW of flops and 4.8 mW of leaf buffers lie in groups that change in under 1% of cycles; sign-off power and goals at both levels of release 2.0: the partition's development run passes at 3.579 mW (``runs/release_2_0.rst``); the chip's routed development database draws 43.911 mW before its post-route repair, and its whole sign-off has not run
+     - ``make power-table`` on release 1.1's sign-off runs (``runs/power_release_1_1.rst``): top's own logic 28.971 mW, of which up to 9.1 mW of flops and 4.8 mW of leaf buffers lie in groups that change in under 1% of cycles; sign-off power and goals at both levels of release 2.0: the partition's development run passes at 3.579 mW (``runs/release_2_0.rst``); the chip's whole sign-off of its first post-route ECO pass passes power and goals at 44.159 mW but fails slack, clocks and electrical (``runs/release_2_0.rst``)
    * - P2
      - The kit's only gate, ``sg13g2_slgcp_1``, has one size. Into eight flop clock pins and 100 um of wire its output rises in about 0.16 ns, over the 0.15 ns clock pin slew, and a group spread over 1.6 mm (the ten collars) under one gate cannot be balanced.
      - minor
      - A gate drives one clock buffer or at most five close flops, a spread group gets one gate per placed cluster, and that stage counts in the enable budget and the insertion delay.
-     - sign-off ``clocks`` and ``electrical`` at both levels; ``make clock-tree`` over both levels. The partition's development run passes both (clock pin slew 94.7 ps at the typical corner); the chip's and ``make clock-tree`` have not run
+     - sign-off ``clocks`` and ``electrical`` at both levels; ``make clock-tree`` over both levels. The partition's development run passes both (clock pin slew 94.7 ps at the typical corner); the chip's first ECO pass fails both (clock pin slew 239.6 ps at five link register pins, SRAM pin slews), and ``make clock-tree`` has not run
    * - P3
      - Gated ``sample_data`` registers clocked 0.4 ns after the ungated ``dwell_`` port registers meet the 0.7 ns skew limit but fail sign-off's port window of about 0.2 to 0.3 ns.
      - minor
      - Port registers of a partition and the output link's registers are not gated.
-     - sign-off ``clocks`` (port skew) at both levels; ``make flat-timing``. The partition's development run passes (port skew 0.197 ns); the chip's and ``make flat-timing`` have not run
+     - sign-off ``clocks`` (port skew) at both levels; ``make flat-timing``. The partition's development run passes (port skew 0.197 ns), as does the chip's first ECO pass; ``make flat-timing`` has not run
    * - P4
      - A gated register that keeps ``if (load)`` has a hold branch that no functional run takes, which costs branch coverage, and a stuck-at-1 enable then changes only power, so no bench sees it.
      - minor
