@@ -161,6 +161,8 @@ The second pass stopped three times before it repaired:
 
 It now repairs with global routing off and starts incremental global routing after its edits (commit c6e2389). It then repaired its estimate to setup -0.009 ns and hold +0.313 / +0.101 ns, and routed 1,198 nets globally in 3 s, but detailed routing took all 64 iterations (52 minutes) and ended with 13 violations. The session then stopped with ``STA-0341 incomplete command at end of file``, since its script file had been changed while it ran, before it wrote its database. The pass was started again with the same script; its outcome is in the README.
 
+A ``make signoff`` of commit ec4100c in a clean clone, with build/ a link to an empty folder under /var/cache, ran beside these runs on the same machine. It built the partition with the same figures (SIGNOFF PASS, 27 checks, the lock and record checks not applicable in the clone) and the chip's base and first ECO pass with the same messages to the picosecond (routed setup -4.676 ns, repaired estimate +0.113 / +0.100 ns, 3,330 nets routed again, antenna rounds of 68 and 8 diodes). Its second pass stopped with ``GRT-0703`` as above, and the run was stopped there, so no clean-checkout run of release 2.0 has ended.
+
 What is open on the chip, in the order we expect to take it:
 
 - The second and third ECO passes: detailed routing that converges after repair, or a repair that leaves fewer nets to route. The hold misses sit between the spectra banks' small gated trees and at the SRAM data pins; fewer and larger bank gates, and delay padding at those trees' leaves, are the changes to judge at the tree stage.
