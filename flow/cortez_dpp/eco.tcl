@@ -5,6 +5,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
 set start [clock seconds]
+# Cells that a pass adds carry its variant's name, since a name that an earlier pass took makes
+# dbInst_create return NULL.
+set tag $::env(FLOW_VARIANT)
 proc step {name} {
   utl::info FLW 401 "$name done, [expr {[clock seconds] - $::start}] s from the start."
 }
@@ -118,12 +121,24 @@ proc antenna_violations {report} {
   return $violations
 }
 
+# The report escapes brackets as STA does (write_data\[11\]), which the database may not.
+proc find_by_report_name {kind name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    set object [$block find$kind $candidate]
+    if {$object ne "NULL"} {
+      return $object
+    }
+  }
+  utl::error FLW 419 "No [string tolower $kind] $name in the database."
+}
+
 proc place_diodes {violations prefix} {
   set block [ord::get_db_block]
   set diode [[ord::get_db] findMaster sg13g2_antennanp]
   set count 0
   dict for {pin_name net_name} $violations {
-    set iterm [$block findITerm $pin_name]
+    set iterm [find_by_report_name ITerm $pin_name]
     set box [$iterm getBBox]
     set inst [odb::dbInst_create $block $diode ${prefix}_[incr count]]
     $inst setLocation [expr {([$box xMin] + [$box xMax] - [$diode getWidth]) / 2}] \
@@ -323,7 +338,7 @@ foreach pin [get_pins -of_objects [all_registers] -filter "is_clock == 1"] {
 utl::info FLW 410 "$upsized clock buffers upsized for slew."
 
 # ANTENNA DIODES
-set diodes [place_diodes $violations eco_antenna]
+set diodes [place_diodes $violations ${tag}_antenna]
 utl::info FLW 403 "$diodes antenna diodes beside gates over the ratio."
 
 # TIE CELLS AT MACRO PINS
@@ -416,7 +431,7 @@ dict for {key need} $needs {
 set delays 0
 foreach {inst_name pin_name cell need} $delayed {
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  insert_before $iterm $cell eco_test_hold_[incr delays] {*}[center_of $iterm]
+  insert_before $iterm $cell ${tag}_test_hold_[incr delays] {*}[center_of $iterm]
   utl::info FLW 405 "$inst_name/$pin_name misses hold by [format %.3f $need] ns in a test mode: $cell."
 }
 
@@ -443,7 +458,7 @@ while {[gets $file line] >= 0} {
   if {[llength $others]} {
     # The register's other loads (scan successor, readback) move behind a buffer of their own,
     # so that Q sees only the wire to the pad branch.
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] eco_link_[incr links]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${tag}_link_[incr links]]
     lassign [center_of [lindex $others 0]] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -455,7 +470,7 @@ while {[gets $file line] >= 0} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
   } else {
-    insert_before $input sg13g2_buf_8 eco_link_[incr links] {*}[center_of $register]
+    insert_before $input sg13g2_buf_8 ${tag}_link_[incr links] {*}[center_of $register]
   }
   utl::info FLW 406 "$port misses by [format %.3f $slack] ns: [$register getName] gets a buffer."
 }
@@ -540,13 +555,13 @@ for {set round 1} {$round <= 3} {incr round} {
       lappend locked $inst
     }
   }
-  set diodes [place_diodes $violations eco_antenna_${round}]
+  set diodes [place_diodes $violations ${tag}_antenna_${round}]
   detailed_placement -max_displacement {600 600}
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   foreach net_name [lsort -unique [dict values $violations]] {
-    set net [$block findNet $net_name]
+    set net [find_by_report_name Net $net_name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
