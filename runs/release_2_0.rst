@@ -159,7 +159,7 @@ The second pass stopped three times before it repaired:
 - With placement estimates, at its first setup move: ``GRT-0703 No segment was found in the routing that connects to the pin position``, also with ``-skip_buffering`` and also after a full global route at its start. With global routing estimates it stopped in repair_design (``RSZ-0074 ... found route to 7 pins, expected 8``) on a net that repair had just split at the readout FIFO, and before that on a net with a diode from the first pass's antenna rounds, whose global route in the database predates the diode.
 - A full global route of the routed chip ran over ten minutes in congestion iterations and was stopped.
 
-It now repairs with global routing off and starts incremental global routing after its edits (commit c6e2389). It then repaired its estimate to setup -0.009 ns and hold +0.313 / +0.101 ns, and routed 1,198 nets globally in 3 s, but detailed routing took all 64 iterations (52 minutes) and ended with 13 violations. The session then stopped with ``STA-0341 incomplete command at end of file``, since its script file had been changed while it ran, before it wrote its database. The pass was started again with the same script. Its detailed routing again took all 64 iterations (58 minutes) and ended with 13 violations, and its first antenna round then stopped with ``invalid command name "NULL"``: its diodes took names that the first pass's round had given, and ``dbInst_create`` returns NULL for a taken name. Cells that a pass adds are now named after the pass (commit 5f86c88); the second pass has not run with that change. All 13 routing violations of that run are Metal5 shorts with the VDD and VSS straps of the macro grid over the bank columns, on two nets only: ``u_hist3/net6604``, a two-pin net between two wire buffers that the first pass had routed clean beside the column, and ``u_hist2/net1234``, a BIST data net of ``u_hist2``'s bank 1. Incremental global routing, which runs with ``-allow_congestion`` since it stopped on congestion in the readout strip (GRT-0232), routed them across the straps, where the detailed router has no track. The next run of the pass should keep changed nets off the strap rows, or route them again without ``-allow_congestion`` where they cross a bank column.
+It now repairs with global routing off and starts incremental global routing after its edits (commit c6e2389). It then repaired its estimate to setup -0.009 ns and hold +0.313 / +0.101 ns, and routed 1,198 nets globally in 3 s, but detailed routing took all 64 iterations (52 minutes) and ended with 13 violations. The session then stopped with ``STA-0341 incomplete command at end of file``, since its script file had been changed while it ran, before it wrote its database. The pass was started again with the same script. Its detailed routing again took all 64 iterations (58 minutes) and ended with 13 violations, and its first antenna round then stopped with ``invalid command name "NULL"``: its diodes took names that the first pass's round had given, and ``dbInst_create`` returns NULL for a taken name. Cells that a pass adds are now named after the pass (commit 5f86c88); the second pass has not run with that change. All 13 routing violations of that run are Metal5 shorts with the VDD and VSS straps of the macro grid over the bank columns, on two nets only: ``u_hist3/net6604``, a two-pin net between two wire buffers that the first pass had routed clean beside the column, and ``u_hist2/net1234``, a BIST data net of ``u_hist2``'s bank 1. The detailed router has no track for them there. A trial of the pass with the incremental global route run without ``-allow_congestion`` (kept since incremental routing stopped on congestion in the readout strip, GRT-0232) routed globally without that error, and its detailed routing followed the same course (888, 682, 218 and 190 violations after the first four iterations), so it was stopped: allowing congestion is not the cause. Those two nets' global routes and the cells that the pass moved on them are the next thing to read.
 
 ::
 

@@ -43,7 +43,7 @@ The partition's figures come from `signoff run signoff/dpp_channel.toml` on the 
 
 ### Open
 
-- The chip's second and third ECO passes. The first pass repairs the routed base and routes clean (0 violations, antenna rounds included). The second pass, repairing on placement estimates with global routing off (incremental global routing stopped its repair with GRT-0703 and RSZ-0074 on this database), repaired its estimate to setup -0.009 ns and hold +0.101 ns, but its detailed routing ended after 64 iterations with 13 violations, twice, and its antenna round then stopped on a diode name that the first pass had taken (now named per pass, not yet run). Its 13 violations are Metal5 shorts of two nets with the macro grid's straps over the bank columns, where incremental global routing with congestion allowed had sent them. The hold misses sit between the spectra banks' small gated trees and at the SRAM data pins (`runs/release_2_0.rst`).
+- The chip's second and third ECO passes. The first pass repairs the routed base and routes clean (0 violations, antenna rounds included). The second pass, repairing on placement estimates with global routing off (incremental global routing stopped its repair with GRT-0703 and RSZ-0074 on this database), repaired its estimate to setup -0.009 ns and hold +0.101 ns, but its detailed routing ended after 64 iterations with 13 violations, twice, and its antenna round then stopped on a diode name that the first pass had taken (now named per pass, not yet run). Its 13 violations are Metal5 shorts of two nets with the macro grid's straps over the bank columns. The hold misses sit between the spectra banks' small gated trees and at the SRAM data pins (`runs/release_2_0.rst`).
 - The own checks, the netlist simulations, the views, the pin list and the strict antenna check of release 2.0's chip have not run, and no clean-checkout `make signoff` of release 2.0 has ended.
 - Partition mutant 14 (a gate's test enable stuck at 0, with `scan_enable` held at 0) is left a survivor by sign-off, which its rules set aside (Design review, section Surviving mutants).
 - No RTL freeze of release 2.0 is declared yet, since the first full pass of the chip has not ended.
