@@ -279,7 +279,7 @@ Every event whose peak is captured in a dwell is either counted in that pixel's 
 
 Each detector has two spectra banks. A dwell owns one bank of each detector, and the pixel after it owns the other. A bank is busy from the end of the dwell that filled it until the readout has read and cleared its last word and moved its records into the readout FIFO. A free bank is opened to a dwell only after a header-queue entry is reserved for that pixel. Until its bank is open, a dwell is dead on every channel; it becomes live from the cycle the bank opens. A dwell reserves a header-queue entry in the cycle it starts, or in the first later cycle with a free entry, and its bank opens in that cycle if the bank is free, otherwise as soon as it is. A dwell that ends without ever owning a bank gets a header-only packet, provided it holds or can take an entry in its last cycle. Otherwise the pixel is lost, and the next header counts it. The lost count in a header is taken when its entry is reserved. An entry is freed when the link has sent its end of pixel. The header queue holds four pixels.
 
-When ``run`` is cleared while pixels have been lost since the last header, a closing header-only packet follows, numbered one past the last pixel, with zero times and that count in word 3, so that every lost pixel is reported. Setting ``run`` again starts the next run at once, while this header may still wait for a free entry. It is queued before any header of the new run, and a pixel of the new run that finds no entry meanwhile is lost and counted in the new run's next header, as any other. If the new run is cleared too before the older header is queued, having lost pixels, its own closing header waits behind that one, and setting ``run`` once more takes effect only once the older header is queued.
+When ``run`` is cleared while pixels have been lost since the last header, a closing header-only packet follows, numbered one past the last pixel, with zero times and that count in word 3, so that every lost pixel is reported. Setting ``run`` again starts the next run at once, while this header may still wait for a free entry. It is queued before any header of the new run, and a pixel of the new run that finds no entry meanwhile is lost and counted in the new run's next header, as any other. Up to three closing headers can wait, and they are queued in the order of their runs. While three wait, a write that sets ``run`` is refused, so ``CONTROL`` and ``STATUS`` bit 4 read 0 and ``pixel_advance`` is ignored as while ``run`` is clear. A write that sets ``run`` takes effect again once the oldest of them is queued. A host that reads ``CONTROL`` after setting ``run`` therefore knows whether the next edge starts pixel 0.
 
 After reset and after every BIST run, both banks of every detector are cleared (1,024 cycles). No dwell opens a bank before that ends.
 

@@ -627,7 +627,7 @@ These registers stay on the free clock:
 Clock gates of the chip
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-Release 2.0 adds 103 gates at the top to the 65 of release 1.1, under the same rules as the partition's. A gate serves the registers of one module instance, so a group spread over the die (the BIST collars, the four banks) has one gate at each instance. The two collars of a spectra bank share their bank's collar gate, so that synthesis keeps one copy of their equal broadcast registers, as it did in release 1.1. With a gate in each collar it kept 21 more flops per bank, which filled the bank's pair channel at 77% and overflowed it once scan replacement and the tree had added their cells. Gates of registers whose reset value is read, or that start a run from reset (the slow-delay step, job and setting copies, the link sequencer, the counters and the collars), are also open while ``rst_n`` is low, for the reason given above. The gates of the four ``SAMPLES_HIGH`` copies in ``config_decoder`` (enable: the copy or the clear) are the exception, so a two-state simulation that starts with ``rst_n`` already low reads their start values until the first ``SAMPLES_LOW`` read. Silicon and four-state simulation clear them on the level. ``histogram_bank`` gains a ``scan_enable`` port for its gates.
+Release 2.0 adds 104 gates at the top to the 65 of release 1.1, under the same rules as the partition's. A gate serves the registers of one module instance, so a group spread over the die (the BIST collars, the four banks) has one gate at each instance. The two collars of a spectra bank share their bank's collar gate, so that synthesis keeps one copy of their equal broadcast registers, as it did in release 1.1. With a gate in each collar it kept 21 more flops per bank, which filled the bank's pair channel at 77% and overflowed it once scan replacement and the tree had added their cells. Gates of registers whose reset value is read, or that start a run from reset (the slow-delay step, job and setting copies, the link sequencer, the counters and the collars), are also open while ``rst_n`` is low, for the reason given above. The gates of the four ``SAMPLES_HIGH`` copies in ``config_decoder`` (enable: the copy or the clear) are the exception, so a two-state simulation that starts with ``rst_n`` already low reads their start values until the first ``SAMPLES_LOW`` read. Silicon and four-state simulation clear them on the level. ``histogram_bank`` gains a ``scan_enable`` port for its gates.
 
 The duty is the share of core cycles in which the gate is open on the ``workload`` run (``make gate-duty``). The saving is estimated from the chip's per-instance power table of release 1.1 in the same way as for the partition. Gates repeated per bank, channel or port are one row, with the saving of all of them.
 
@@ -653,9 +653,15 @@ The duty is the share of core cycles in which the gate is open on the ``workload
      - 0.0009
      - 0.185
    * - ``u_dwell.u_close_gate``
-     - ``close_pixel``, ``close_lost`` (the waiting closing header)
+     - ``close_pixel``, ``close_lost`` (the oldest waiting closing header)
      - 48
-     - a run stops with pixels lost, or the older of two waiting closing headers is queued
+     - a closing header moves up to the oldest place, from a stopping run, the second place or the run counters
+     - 0.0007
+     - none, registers new in release 2.0
+   * - ``u_dwell.u_second_gate``
+     - ``second_pixel``, ``second_lost`` (the second waiting closing header)
+     - 48
+     - a closing header joins behind the oldest, from a stopping run or the run counters
      - 0.0007
      - none, registers new in release 2.0
    * - ``u_dwell.g_time[0:4].u_high_gate``

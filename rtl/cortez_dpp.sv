@@ -205,6 +205,7 @@ module cortez_dpp (
   logic        byte_bad;
   logic [7:0]  byte_data;
   logic        run;
+  logic        run_refused;
   logic [7:0]  slow_a_rise;
   logic [7:0]  slow_a_flat;
   logic [7:0]  slow_b_rise;
@@ -249,6 +250,7 @@ module cortez_dpp (
     .byte_bad       (byte_bad),
     .byte_data      (byte_data),
     .run            (run),
+    .run_refused    (run_refused),
     .slow_a_rise    (slow_a_rise),
     .slow_a_flat    (slow_a_flat),
     .slow_b_rise    (slow_b_rise),
@@ -687,7 +689,8 @@ module cortez_dpp (
     .header_pop         (header_pop),
     .transmitter_empty  (transmitter_empty),
     .clearing           (clearing),
-    .readout_idle       (readout_idle)
+    .readout_idle       (readout_idle),
+    .run_refused        (run_refused)
   );
 
   readout u_readout (

@@ -187,6 +187,12 @@ top = "run_restart_tb"
 files = ["tests/chip/run_restart_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
+# Run set again and again during one stall of the link, up to and past three waiting closing headers
+[[extra_bench]]
+top = "run_stall_tb"
+files = ["tests/chip/run_stall_tb.sv"]
+plusargs = ["+sequence=a +seed=1", "+sequence=b +seed=2"]
+
 # MUTANTS
 [[mutants.keep]]
 module = "clock_gate"

@@ -43,6 +43,10 @@ step top_bench signoff_only signoff/cortez_dpp.toml lock,design,bench,mutants,co
 # A run set again while the previous closing header waits, on the RTL with two seeds and a random start
 step run_restart tests/chip/run_restart.sh
 
+# RUN SET DURING A LINK STALL
+# Run set while one, two and three closing headers wait, with two seeds and a random start
+step run_stall tests/chip/run_stall.sh
+
 # COMMAND AND TAP LATENCY
 step latency make latency
 step latency_bad_input make latency-bad

@@ -13,6 +13,7 @@ module config_decoder (
 
   // Chip settings
   output logic        run,
+  input  logic        run_refused,       // three closing headers wait
   output logic [7:0]  slow_a_rise,
   output logic [7:0]  slow_a_flat,
   output logic [7:0]  slow_b_rise,
@@ -242,18 +243,26 @@ module config_decoder (
   assign new_b_span_rise = {exec_data, 1'b0} + {9'd0, slow_b_flat};
   assign new_b_span_flat = {8'd0, slow_b_rise, 1'b0} + {1'b0, exec_data};
 
+  // A write that sets run is refused while the run counters hold a waiting closing header. The
+  // clear also covers a write in the cycle that header began to wait.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      run         <= 1'b0;
+      run <= 1'b0;
+    end else if (run_refused) begin
+      run <= 1'b0;
+    end else if (chip_write && exec_addr == ADDR_CONTROL) begin
+      run <= exec_data[0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       slow_a_rise <= 8'd16;
       slow_a_flat <= 8'd8;
       slow_b_rise <= 8'd16;
       slow_b_flat <= 8'd8;
     end else if (chip_write) begin
       unique case (exec_addr)
-        ADDR_CONTROL: begin
-          run <= exec_data[0];
-        end
         ADDR_SLOW_A_RISE: begin
           if (exec_data >= 16'd2 && new_a_span_rise <= 17'd255) begin
             slow_a_rise <= exec_data[7:0];

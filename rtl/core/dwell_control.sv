@@ -27,7 +27,8 @@ module dwell_control (
   input  logic        header_pop,
   input  logic        transmitter_empty,
   output logic        clearing,
-  output logic        readout_idle
+  output logic        readout_idle,
+  output logic        run_refused
 );
 
   import dpp_pkg::TIME_WIDTH;
@@ -115,10 +116,13 @@ module dwell_control (
   logic                    want;
   logic [31:0]             pixel_number;
   logic [15:0]             lost;
-  logic                    closing;
-  logic                    closing_next_run;
+  logic                    closing;              // a closing header waits in close_*
+  logic                    closing_second;       // a second one waits in second_*
+  logic                    closing_counters;     // a third one waits in pixel_number and lost
   logic [31:0]             close_pixel;
   logic [15:0]             close_lost;
+  logic [31:0]             second_pixel;
+  logic [15:0]             second_lost;
   bank_state_t             bank_state [2];
   logic [4:0]              bank_timer [2];
   logic [1:0]              bank_entry [2];
@@ -149,7 +153,14 @@ module dwell_control (
   logic        reserve;
   logic        close_now;
   logic        close_needed;
+  logic        close_room;
+  logic        close_push;
+  logic        close_shift;
+  logic        close_first;
   logic        close_load;
+  logic        second_load;
+  logic [31:0] push_pixel;
+  logic [15:0] push_lost;
   logic        pixel_allocate;
   logic        allocate;
   logic [31:0] pixel_after;
@@ -163,7 +174,7 @@ module dwell_control (
   logic        opened_next;
 
   assign advance_edge = pixel_advance_sync & ~advance_prev;
-  assign start_run    = run & ~running & ~closing_next_run;
+  assign start_run    = run & ~running & ~closing_counters;
   assign stop_run     = ~run & running;
   assign start_dwell  = run & running & advance_edge;
   assign end_dwell    = in_dwell & (start_dwell | stop_run);
@@ -216,8 +227,9 @@ module dwell_control (
       opened        <= 1'b0;
       current_entry <= '0;
       want          <= 1'b0;
-      closing       <= 1'b0;
-      closing_next_run <= 1'b0;
+      closing          <= 1'b0;
+      closing_second   <= 1'b0;
+      closing_counters <= 1'b0;
     end else begin
       advance_prev  <= pixel_advance_sync;
       running       <= start_run | (running & run);
@@ -226,22 +238,32 @@ module dwell_control (
       opened        <= opened_next;
       current_entry <= current_next;
       want          <= want_next;
-      closing          <= (closing & ~close_now) | close_needed | closing_next_run;
-      closing_next_run <= (closing_next_run & ~close_now) | (close_needed & closing & ~close_now);
+      closing          <= closing_second | (closing & ~close_now) | close_push;
+      closing_second   <= (closing_second & ~close_now)
+                          | (close_push & (closing_second | (closing & ~close_now)));
+      closing_counters <= (closing_counters | close_needed) & ~close_room;
     end
   end
 
-  // CLOSING HEADER
-  // A run that stops with pixels lost since its last header needs a closing header. Its number
-  // and lost count wait in close_pixel and close_lost, so that the next run can start while the
-  // header waits for a free entry. A run that stops while the previous closing header still
-  // waits has lost every pixel; its own closing header waits in pixel_number and lost, moves
-  // to close_pixel and close_lost when the older header is queued, and the next run starts
-  // after that.
+  // CLOSING HEADERS
+  // A run that stops with pixels lost since its last header needs a closing header. Up to two
+  // wait in close_* and second_*, oldest first, so that the next run can start while they wait
+  // for free entries. A run that stops while both are full leaves its header in pixel_number
+  // and lost, and a write that sets run is refused until the oldest header is queued, because
+  // starting a run would overwrite that header.
   assign close_needed = stop_run & (lost_next != '0);
-  assign close_load   = (close_needed & (~closing | close_now)) | (close_now & closing_next_run);
+  assign close_room   = ~closing_second | close_now;
+  assign close_push   = (close_needed | closing_counters) & close_room;
+  assign close_shift  = close_now & closing_second;
+  assign close_first  = ~closing | (close_now & ~closing_second);
+  assign close_load   = close_shift | (close_push & close_first);
+  assign second_load  = close_push & ~close_first;
+  assign push_pixel   = closing_counters ? pixel_number : pixel_after;
+  assign push_lost    = closing_counters ? lost : lost_next;
+  assign run_refused  = closing_counters;
 
   logic close_clk;
+  logic second_clk;
 
   clock_gate u_close_gate (
     .clk         (clk),
@@ -250,16 +272,33 @@ module dwell_control (
     .gated_clk   (close_clk)
   );
 
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_load | ~rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (second_clk)
+  );
+
   always_ff @(posedge close_clk or negedge rst_n) begin
     if (!rst_n) begin
       close_pixel <= '0;
       close_lost  <= '0;
-    end else if (closing_next_run) begin
-      close_pixel <= pixel_number;
-      close_lost  <= lost;
+    end else if (close_shift) begin
+      close_pixel <= second_pixel;
+      close_lost  <= second_lost;
     end else begin
-      close_pixel <= pixel_after;
-      close_lost  <= lost_next;
+      close_pixel <= push_pixel;
+      close_lost  <= push_lost;
+    end
+  end
+
+  always_ff @(posedge second_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_pixel <= '0;
+      second_lost  <= '0;
+    end else begin
+      second_pixel <= push_pixel;
+      second_lost  <= push_lost;
     end
   end
 
@@ -664,7 +703,8 @@ module dwell_control (
       assert (!readout_start || bank_state[readout_bank] == BANK_FULL);
       assert (!bank_free[0] || bank_state[0] == BANK_READING);
       assert (!bank_free[1] || bank_state[1] == BANK_READING);
-      assert (!closing_next_run || (closing && !running && !in_dwell));
+      assert (!closing_second || closing);
+      assert (!closing_counters || (closing_second && !running && !in_dwell));
     end
   end
 

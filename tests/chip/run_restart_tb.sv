@@ -341,9 +341,9 @@ module run_restart_tb;
         fail($sformatf("run 1 header %0d is pixel %0d with %0d lost, expected pixel %0d with none", i,
                        header_number[i], header_lost[i], i));
     if (header_number[4] != 9 || header_lost[4] != 5 || !header_only[4] || !header_times_zero[4])
-      fail($sformatf({"run 1 header 4 is pixel %0d, lost %0d, header-only %0d, times zero %0d;",
-                      " expected the closing header 9 with 5 lost"}, header_number[4], header_lost[4],
-                     header_only[4], header_times_zero[4]));
+      fail($sformatf("run 1 header 4 is pixel %0d, lost %0d, header-only %0d, times zero %0d; %s",
+                     header_number[4], header_lost[4], header_only[4], header_times_zero[4],
+                     "expected the closing header 9 with 5 lost"));
     for (int i = 5; i < header_number.size(); i++)
       if (header_number[i] == 9 && header_lost[i] == 5 && header_only[i] && header_times_zero[i])
         fail($sformatf("run 1's closing header arrived as header %0d, after run 2 packets", i));
@@ -367,9 +367,8 @@ module run_restart_tb;
       if (closing && header_lost[i] == 0)
         fail($sformatf("run 2 closing header (pixel %0d) counts no lost pixel", header_number[i]));
       if (header_number[i] != expected)
-        fail($sformatf({"run 2 header of pixel %0d with %0d lost follows %0d packets and %0d lost,",
-                        " expected pixel %0d"}, header_number[i], header_lost[i], packets, lost,
-                       expected));
+        fail($sformatf("run 2 header of pixel %0d with %0d lost follows %0d packets and %0d lost, %s %0d",
+                       header_number[i], header_lost[i], packets, lost, "expected pixel", expected));
       lost += header_lost[i];
       if (!closing) packets++;
     end
