@@ -537,6 +537,46 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbos
 detailed_route {*}$route_args
 step "Detailed route"
 
+# ROUTING VIOLATIONS
+# A net that detailed routing leaves in violation loses its wires and gets new guides, with every
+# other net in place, for up to two rounds. In a second pass, two nets in a crowded bank channel
+# were left crossing the Metal5 straps over a bank after all 64 iterations.
+proc violation_nets {report} {
+  set names {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+          lappend names $name
+        }
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $names]
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+  set nets [violation_nets $::env(REPORTS_DIR)/6_eco_route_drc.rpt]
+  if {![llength $nets]} {
+    break
+  }
+  global_route -start_incremental -allow_congestion
+  foreach name $nets {
+    set net [find_by_report_name Net $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route {*}$route_args
+  step "Routing repair $round on [llength $nets] nets"
+}
+
 # Rerouted nets can break the antenna rule again: up to three rounds of diodes and routing.
 # repair_antennas legalizes its diodes within a short reach and stopped when seven of them found no
 # free site in the bank channels (DPL-0036), so the diodes go in as above, legalized with the
