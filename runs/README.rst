@@ -236,3 +236,23 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      - 13 (router)
      - 1,198 nets routed again
      - ``release_2_0.rst``
+   * - release 2.0: waiting closing headers RTL (efe12b3), base and first ECO pass
+     - ``cortez_dpp``
+     - first ECO pass routed (0 violations), GDS with seal ring and fill, whole sign-off: 27 passed, failed slack, clocks, electrical
+     - -1.548
+     - -15.47
+     - -0.081
+     - none
+     - 0
+     - 745,285 um\ :sup:`2` cells, 63.7%; 44.438 mW
+     - ``release_2_0.rst``
+   * - release 2.0: second ECO pass on that build (efe12b3)
+     - ``cortez_dpp``
+     - repair on placement estimates; detailed route stopped after 16 iterations, not converging
+     - +0.106 (estimate)
+     - not kept
+     - +0.037 (estimate)
+     - none
+     - 197 (router)
+     - 1,112 nets routed again
+     - ``release_2_0.rst``

@@ -168,8 +168,94 @@ It now repairs with global routing off and starts incremental global routing aft
 
 A ``make signoff`` of commit ec4100c in a clean clone, with build/ a link to an empty folder under /var/cache, ran beside these runs on the same machine. It built the partition with the same figures (SIGNOFF PASS, 27 checks, the lock and record checks not applicable in the clone) and the chip's base and first ECO pass with the same messages to the picosecond (routed setup -4.676 ns, repaired estimate +0.113 / +0.100 ns, 3,330 nets routed again, antenna rounds of 68 and 8 diodes). Its second pass stopped with ``GRT-0703`` as above, and the run was stopped there, so no clean-checkout run of release 2.0 has ended.
 
+Run set during a long link stall, and the chip rebuilt again
+------------------------------------------------------------
+
+The restart change kept one waiting closing header in registers of its own and the next in ``pixel_number`` and ``lost``. A run set while two closing headers waited therefore did not start, and ``dwell_control`` discarded every ``pixel_advance`` edge while ``CONTROL`` and ``STATUS`` bit 4 read 1, with no packet and no lost count, so the run's later pixels were numbered too low. ``dwell_control`` now keeps two waiting closing headers in registers of their own (``close_*`` and ``second_*``, behind ``u_close_gate`` and the new ``u_second_gate``), so the third run starts at once. A run that stops while both are taken leaves its header in the run counters, and ``config_decoder`` then refuses a write that sets ``run`` until the oldest header is queued (commit efe12b3). ``tests/chip/run_stall_tb.sv`` runs the reported sequence (a) and the same with a fourth run set while three headers wait (b), with seeds 1 and 2 and from a random start. Its runner takes an older tree through ``RTL_ROOT``, which is how the first column was made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tests/chip/run_stall.sh``, 6 runs
+     - Commit 8ec54b4
+     - Commit efe12b3
+   * - sequence a, run 3 (4 edges): packets + lost
+     - 1 + 0, numbered from the fourth edge
+     - 2 + 2
+   * - sequence b, ``CONTROL`` after the write while three headers wait
+     - 0x0001
+     - 0x0000
+   * - sequence b, run 4 (3 edges): packets + lost
+     - 2 + 0, numbered from 1
+     - 3 + 0, after closing headers 10/6, 3/3 and 2/2
+   * - runs passed
+     - 0 of 6
+     - 6 of 6
+
+The locked bench passes (18 of 18), and the chip's function checks with both extra benches gave lines 98.7%, branches 97.2% and mutants 27 of 30 and 18 of 20, with the same survivors. The partition's own sign-off was run again, since the top's sources are among its inputs. It gave SIGNOFF PASS with 29 checks and the same figures as before (3.579 mW, setup +0.381 ns, hold +0.048 ns).
+
+The chip was built again from synthesis on commit efe12b3 in the development build, with the partition's views as they were. Synthesis to the routed base took 46 minutes on 8 threads (detailed routing 32 of them), with setup +0.150 ns and hold +0.023 ns after the tree and 0 routing violations. The routed base is worse than the last one. The ECO's first timing reads setup -8.764 ns against -4.676 ns before, and the base's own final report gives -6.87 ns. That path shows the cause. In ``u_hist1``, three nets of the address logic, whose pins lie 120 um apart in the channel under bank 1, were routed around the whole bank at 0.34 pF each, because that channel was full. The change adds only 48 flops and one gate, in ``u_dwell``, but a new placement of the whole chip moves where the channels' congestion falls, and we did not trace it further.
+
+::
+
+   u_hist1/_0791_/Y (sg13g2_nand2_1)   0.34 pF   slew 3.15 ns   2.60 ns
+   u_hist1/_0803_/Y (sg13g2_o21ai_1)   0.33 pF   slew 4.94 ns   3.85 ns
+   u_hist1/_0804_/Y (sg13g2_nand2_1)   0.34 pF   slew 3.69 ns   4.87 ns
+   -6.87   slack (VIOLATED)   to u_hist1/u_bank1.u_macro/A_ADDR[7]
+
+The first ECO pass repaired its estimate to setup +0.095 ns and hold +0.265 / +0.100 ns and routed 3,701 nets again. Detailed routing took 24 minutes to 0 violations. Three antenna rounds followed, with 85, 4 and 1 diodes, and the pass ended clean after 60 minutes. Its whole sign-off, again on a configuration that points ``[files]`` at that pass's database and its GDS with seal ring and fill, run after the partition's new sign-off (picture ``cortez_dpp_routed.png``):
+
+::
+
+   FAIL  slack        76 of 84 items passed
+           fail setup/func/slow_1p08V_125C: -1.5476 ns, u_hist1/write_valid to u_bist/guard[3]; 30 of 14898 endpoints miss, by 15.47 ns in all
+           fail output_hold/func/slow_1p08V_125C: -0.25431 ns, u_link/valid_q to out_valid; 7 of 17 endpoints miss
+           fail hold/func/fast_1p32V_m40C: -0.080529 ns, u_readout/g_slot[2].data_q[23] to u_readout/u_fifo.u_macro/A_DIN[23]; 15 of 14825 endpoints miss
+   FAIL  clocks       34 of 38 items passed
+           fail slew/func/typ_1p20V_25C: 321 ps (at most 150), u_hist3/saturated[1]/CLK; 14 of 6834 pins over
+   FAIL  electrical   1 of 37 items passed
+           fail slew/func/slow_1p08V_125C: 54 pins over; worst u_hist1/wire6908/A 5.138 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 25 pins over; worst u_hist3/u_bank0.u_macro/A_DOUT[13] 279.7 fF (at most 64)
+           fail fanout/func/slow_1p08V_125C: 2 pins over; worst clkbuf_0_u_readout/collar_clk/X 16 (at most 8)
+   PASS  drc, lvs, ir (0.255%), power (44.438 mW), goals, routing, antenna, equiv, gatesim, crossings, levels and 16 more
+
+The ECO's own timing read the same setup figure (-1.548 ns) at the start of the second pass, so its view and sign-off's agree. Power on the workload is 44.438 mW: clock network 8.039, flops 4.853, logic 1.368, partitions and SRAMs 21.595, pads 8.583 mW.
+
+On the same database the netlist simulations passed: scan shift through the partition's chain and the chip's four, capture, BIST with a fault planted in each of the ten macros (each gave ``bist_fail`` and its own flag, the clean run ``bist_pass`` after 21,429 cycles) and the four-state reset check. The views were written and read back, and the pin list and the strict antenna check passed. Of the own checks, utilization (57.0%) and grid current (0.318% VDD and 0.277% VSS over both levels) passed. Flat timing failed with the same top-level misses as sign-off, while its paths through partition pins kept +2.033 ns setup and +0.116 ns hold. The clock tree check failed, with insertion 3.629 ns at ``u_link/out_clk_core`` (limit 3.5 ns) and skew 0.886 ns over both levels (limit 0.7 ns).
+
+The second pass repaired its estimate to setup +0.106 ns and hold +0.184 / +0.037 ns and routed 1,112 nets again. Its detailed routing fell from 6,527 violations to 197 in 16 iterations (45 minutes), ever more slowly, the last iterations taking over two minutes each, so the pass was stopped. The violation rounds that now follow detailed routing (commit 81f6acf) have not run on a pass that needed them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chip, development build
+     - RTL of 8900d4a
+     - RTL of efe12b3
+   * - routed base, ECO's first setup reading
+     - -4.676 ns
+     - -8.764 ns
+   * - first pass, nets routed again, run time
+     - 3,330, 34 min
+     - 3,701, 60 min
+   * - first pass sign-off, setup / hold / output hold
+     - -0.559 / -0.117 / -0.061 ns
+     - -1.548 / -0.081 / -0.254 ns
+   * - clock pin slew, worst slew
+     - 239.6 ps, 2.492 ns
+     - 321 ps, 5.138 ns
+   * - power on the workload
+     - 44.159 mW
+     - 44.438 mW
+   * - second pass
+     - 13 violations after 64 iterations
+     - 197 after 16 iterations, stopped
+
+We read the misses of both builds as the base's routing, not the RTL change. The bank channels are full, nets there are routed around a bank, and each ECO pass then repairs by estimate nets that route longer again. A base whose channels route without detours is the change that the chip's closure waits for.
+
+
 What is open on the chip, in the order we expect to take it:
 
-- The second and third ECO passes: detailed routing that converges after repair, or a repair that leaves fewer nets to route. The hold misses sit between the spectra banks' small gated trees and at the SRAM data pins; fewer and larger bank gates, and delay padding at those trees' leaves, are the changes to judge at the tree stage.
-- The clock delay cells added for balance run on ungated branches and cost power.
-- The own checks, the netlist simulations, the views and the pin list of release 2.0 have not run, and no clean-checkout ``make signoff`` of release 2.0 has ended.
+- A routed base whose bank channels route without detours. The channels under the banks hold the bank logic and the macros' pins, and the router takes nets of the channel around a whole bank.
+- The second and third ECO passes: detailed routing that converges after repair, or a repair that leaves fewer nets to route. The violation rounds after detailed routing are untried.
+- The clock tree's insertion and skew over both levels, which the tree of this build misses, and the clock delay cells added for balance, which run on ungated branches and cost power.
+- No clean-checkout ``make signoff`` of release 2.0 has ended.

@@ -8,9 +8,9 @@ The specification is in `doc/plan.rst` (processing, architecture, budgets and fl
 
 ## Release 2.0 (in progress)
 
-Release 2.0 rebuilds revision 2's function from RTL with clock gating, for 20% less power on the workload at both levels (chip at most 66.0 mW, partition at most 7.5 mW) with every other target unchanged. The plan's sections Clock gates of the partition, Clock gates of the chip and Power budget give the gates, their enables and the budget, which comes from release 1.1's power table (`make power-table`, `runs/power_release_1_1.rst`). The tree holds revision 2's sources, with the run restart of the interface's section Pixels and dwells, so `make signoff` builds and signs off this design only.
+Release 2.0 rebuilds revision 2's function from RTL with clock gating, for 20% less power on the workload at both levels (chip at most 66.0 mW, partition at most 7.5 mW) with every other target unchanged. The plan's sections Clock gates of the partition, Clock gates of the chip and Power budget give the gates, their enables and the budget, which comes from release 1.1's power table (`make power-table`, `runs/power_release_1_1.rst`). The tree holds revision 2's sources, with the run restart and the waiting closing headers of the interface's section Pixels and dwells, so `make signoff` builds and signs off this design only.
 
-Release 2.0 is not signed off as a whole. The partition is: `signoff run signoff/dpp_channel.toml` on its development build gave SIGNOFF PASS with 29 checks at 3.579 mW, and a clean clone of commit ec4100c built it again with the same figures (SIGNOFF PASS, 27 checks, lock and record not applicable there). The chip, built from synthesis on the RTL of commit 8900d4a, is routed and through its first post-route ECO pass, whose whole sign-off fails slack, clocks and electrical but passes DRC, LVS, IR drop, power and the other 23 checks (`runs/release_2_0.rst`). Its later ECO passes do not yet route to a clean database, so the chip has no signed-off database, and `tb/pending` lists its sign-off.
+Release 2.0 is not signed off as a whole. The partition is: `signoff run signoff/dpp_channel.toml` on its development build gave SIGNOFF PASS with 29 checks at 3.579 mW, and a clean clone of commit ec4100c built it again with the same figures (SIGNOFF PASS, 27 checks, lock and record not applicable there). The chip, built from synthesis on the RTL of commit efe12b3, is routed and through its first post-route ECO pass, whose whole sign-off fails slack, clocks and electrical but passes DRC, LVS, IR drop, power, levels and the other checks (`runs/release_2_0.rst`). Its second ECO pass does not route to a clean database, so the chip has no signed-off database, and `tb/pending` lists its misses. The netlist simulations, the views, the pin list, the strict antenna check and the own checks ran on that first pass's database.
 
 | Target | Limit | Release 2.0 so far | Release 1.1 | Check |
 |---|---|---|---|---|
@@ -19,32 +19,33 @@ Release 2.0 is not signed off as a whole. The partition is: `signoff run signoff
 | Partition setup / hold slack | at least 0 | +0.381 ns / +0.048 ns | +1.028 ns / +0.055 ns | sign-off slack, same run |
 | Partition clock latency / skew / slew | | 1.242 ns / 0.290 ns / 94.7 ps | 1.028 ns / 0.174 ns / 42.8 ps | sign-off clocks, same run |
 | Chip sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 passed, failed slack, clocks, electrical (record not applicable to the scratch configuration) | SIGNOFF PASS | whole sign-off of the first ECO pass's database |
-| Chip power on the workload | 66.0 mW | 44.159 mW | 82.2 mW | sign-off power and goals, same run |
-| Top's own logic (clock network, flops, logic) | 20.1 mW budget | 13.98 mW (7.780 / 4.850 / 1.351) | 28.97 mW | same run |
-| Chip setup / hold slack | at least 0 | -0.559 ns (3 endpoints) / -0.117 ns (3 endpoints) | +0.295 ns / +0.080 ns | sign-off slack, same run |
-| Chip slew at SRAM pins, clock pin slew | 0.595 ns, 150 ps | 2.492 ns at one BIST data pin (38 pins over), 239.6 ps (5 pins over) | within | sign-off electrical and clocks, same run |
+| Chip power on the workload | 66.0 mW | 44.438 mW | 82.2 mW | sign-off power and goals, same run |
+| Top's own logic (clock network, flops, logic) | 20.1 mW budget | 14.26 mW (8.039 / 4.853 / 1.368) | 28.97 mW | same run |
+| Chip setup / hold slack | at least 0 | -1.548 ns (30 endpoints) / -0.254 ns at `out_valid` (7 of 17 outputs) and -0.081 ns at registers and macros (15 endpoints) | +0.295 ns / +0.080 ns | sign-off slack, same run |
+| Chip slew, capacitance, clock pin slew | Liberty limits, 150 ps | 54 pins over, worst 5.138 ns at a wire buffer; 25 pins over, worst 279.7 fF at an SRAM data output; 321 ps (14 pins over) | within | sign-off electrical and clocks, same run |
 | Chip DRC / LVS / IR drop | clean / clean / 1% | clean / clean / 0.255% | clean / clean / within | sign-off drc, lvs, ir, same run |
-| Own checks, netlist simulations, views, pin list | as release 1.1 | not run | passed | `make signoff` |
-| Gates | | 28 in the partition, 168 at the top | 4 and 65 | `make gate-duty` |
-| Coverage at the top, lines / branches | 90% | 98.5% / 97.1% | 98.7% / 96.9% | sign-off coverage |
+| Netlist simulations, views, pin list, strict antennas | pass | pass: scan through the 4 chains, capture, BIST with a fault in each of the ten macros (21,429 cycles), reset | passed | `make netlist-sims`, `views views-check`, `pin-list-check`, `antenna-strict` on the first ECO pass |
+| Own checks: flat timing, clock tree, utilization, grid current | as release 1.1 | flat timing fails as sign-off does, at the top only (paths through partition pins +2.033 / +0.116 ns); insertion 3.629 ns and skew 0.886 ns over both levels (3.5 / 0.7 ns); utilization 57.0%; drop 0.318% VDD and 0.277% VSS summed | passed | `make own-checks`, same database |
+| Gates | | 28 in the partition, 169 at the top | 4 and 65 | `make gate-duty` |
+| Coverage at the top, lines / branches | 90% | 98.7% / 97.2% | 98.7% / 96.9% | sign-off coverage |
 | Mutants caught, chip all / control | 85% / 70% | 27 of 30 / 18 of 20 | 28 of 30 / 18 of 20 | sign-off mutants |
 | Mutants caught, partition, without its extra bench (as at a release) | 85% / 70% | 26 of 30 / 18 of 20 | 28 of 30 / 18 of 20 | sign-off mutants |
 
-The partition's figures come from `signoff run signoff/dpp_channel.toml` on the partition built by `make channel-abstract` at commit 8900d4a, whose partition RTL and flow equal those of commit 727db4f. The chip's figures come from `signoff run` of the first ECO pass's database in the same build (base from commit 8900d4a's flow, first ECO pass from commit ec4100c's), with `[files]` pointed at that pass's database and GDS; the function figures of the chip from `signoff run --only lock,design,bench,coverage,mutants` at commit 8900d4a, and the release-style partition figure from the same checks without the partition's extra bench at commit 7626681.
+The partition's figures come from `signoff run signoff/dpp_channel.toml` on the partition built by `make channel-abstract` at commit 8900d4a, whose partition RTL and flow equal those of commit 727db4f; the run was repeated at commit 81f6acf with the same figures. The chip's figures come from `signoff run` of the first ECO pass's database in the same build (synthesis, base and first ECO pass from commit efe12b3), with `[files]` pointed at that pass's database and GDS, and the function figures of the chip from `signoff run --only lock,design,bench,coverage,mutants` at commit efe12b3. The release-style partition figure comes from the same checks without the partition's extra bench at commit 7626681.
 
 ### What changed from release 1.1
 
 - Both trees are built from small buffers. The tree builder had taken sg13g2_buf_16 for all of the partition's 266 clock cells and sg13g2_buf_8 for all of the chip's, which drew 4.5 of the partition's 9.35 mW. On release 1.1's RTL with sg13g2_buf_2 leaf clusters the partition signed off at 6.458 mW.
-- 791 of the partition's 1,013 register bits and most of the top's registers run on clock gates through the `clock_gate` wrapper, 28 in the partition and 168 at the top. A gated register has no load enable of its own, every gate's test enable is `scan_enable`, and the collars and macro interface registers open for BIST. Synchronizers, FIFO pointers, the partitions' port registers, the link's output registers, the BIST result pins and `STATUS`, the self-clearing reset bits and the low bytes of the counters stay on the free clock.
+- 791 of the partition's 1,013 register bits and most of the top's registers run on clock gates through the `clock_gate` wrapper, 28 in the partition and 169 at the top. A gated register has no load enable of its own, every gate's test enable is `scan_enable`, and the collars and macro interface registers open for BIST. Synchronizers, FIFO pointers, the partitions' port registers, the link's output registers, the BIST result pins and `STATUS`, the self-clearing reset bits and the low bytes of the counters stay on the free clock.
 - The BIST collars of the spectra banks and the delay SRAM compare their parent's read data register, and the collars of one parent share one gate, so synthesis keeps one copy of their equal registers as in release 1.1.
 - The partition's bench list adds the chip bench's `registers` run from random register values, and the partition has a bench of its own (`tests/channel/dpp_channel_tb.sv`, an extra bench of its sign-off), which catches the slow shaper's guard mutant that had no test in release 1.1.
 - `make gate-duty` measures each gate's duty on the workload, and `make power-table` splits a sign-off run's power by kind, hierarchy and register group.
-- Setting `run` while the closing header of the stopped run still waits for a queue entry starts the new run at once; before, every `pixel_advance` edge until that header was queued was dropped with no packet and no lost count. `tests/chip/run_restart_tb.sv` runs that sequence (an extra bench of the chip's sign-off and a step of `make test`), and `make latency` measures the command execution and slow tap latencies that the interface and plan now give.
+- A run can be set again while the closing headers of up to two stopped runs still wait for queue entries, and it starts at once. While three wait, a write that sets `run` is refused and `CONTROL` reads 0 (interface, section Pixels and dwells). `tests/chip/run_restart_tb.sv` and `tests/chip/run_stall_tb.sv` run those sequences (extra benches of the chip's sign-off and steps of `make test`), and `make latency` measures the command execution and slow tap latencies that the interface and plan now give.
 
 ### Open
 
-- The chip's second and third ECO passes. The first pass repairs the routed base and routes clean (0 violations, antenna rounds included). The second pass, repairing on placement estimates with global routing off (incremental global routing stopped its repair with GRT-0703 and RSZ-0074 on this database), repaired its estimate to setup -0.009 ns and hold +0.101 ns, but its detailed routing ended after 64 iterations with 13 violations, twice, and its antenna round then stopped on a diode name that the first pass had taken (now named per pass, not yet run). Its 13 violations are Metal5 shorts of two nets with the macro grid's straps over the bank columns. The hold misses sit between the spectra banks' small gated trees and at the SRAM data pins (`runs/release_2_0.rst`).
-- The own checks, the netlist simulations, the views, the pin list and the strict antenna check of release 2.0's chip have not run, and no clean-checkout `make signoff` of release 2.0 has ended.
+- The chip's closure. Its routed base leaves the bank channels full, and nets there are routed around a bank (three address nets of `u_hist1` at 0.34 pF each, 120 um apart, gave the base -6.87 ns). The first ECO pass routes clean but leaves the misses in `tb/pending`, and the second pass's detailed routing fell only to 197 violations in 16 iterations and was stopped. A base whose bank channels route without detours comes first, then the second and third passes (`runs/release_2_0.rst`).
+- The own checks, the netlist simulations, the views, the pin list and the strict antenna check ran on the first pass's database, not on a signed-off one, and no clean-checkout `make signoff` of release 2.0 has ended.
 - Partition mutant 14 (a gate's test enable stuck at 0, with `scan_enable` held at 0) is left a survivor by sign-off, which its rules set aside (Design review, section Surviving mutants).
 - No RTL freeze of release 2.0 is declared yet, since the first full pass of the chip has not ended.
 
@@ -112,7 +113,7 @@ The project needs the machine's EDA tools on the path: `signoff` (the project's 
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model tests, the `histogram_bank` unit bench, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the chip's run-restart bench (`tests/chip/run_restart.sh`), the latency measurement with its bad case, the RTL BIST bench with a fault in each macro, the gate duty harness, the partition through global placement, `signoff run --early` at both levels and the floorplan check with its bad-input case |
+| `make test` | the test command: model tests, the `histogram_bank` unit bench, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the chip's run-restart and link-stall benches (`tests/chip/run_restart.sh`, `tests/chip/run_stall.sh`), the latency measurement with its bad case, the RTL BIST bench with a fault in each macro, the gate duty harness, the partition through global placement, `signoff run --early` at both levels and the floorplan check with its bad-input case |
 | `make model` | the Murphi models of the bank handshake and the read-modify-write pipeline (needs the `rumur` package) |
 | `make channel-final`, `make channel-abstract` | the partition to GDS, and its LEF and Liberty views, one corner per session |
 | `make top-place`, `make top-final`, `make top-eco`, `make top-gds` | the chip through placement, to the routed database, through the post-route ECO, and to the GDS with seal ring and fill |
